@@ -83,8 +83,9 @@ in the testbench (``workload``, ``stalls``, ``hazards``, ``kills``, ``tiles``,
      - With 32 entries the rules apply to the entry's whole 8x4 area, and the
        two blocks' widenings merge into one write.
      - The block is built with ``HIZ_ENTRIES`` = 32, so every bench run
-       covers it, ``depth`` with culls that a lost bit of an entry changes.
-       The model also replays every run at 64 entries.
+       covers it, ``depth`` with culls that a lost bit of an entry changes
+       and with a last tile in which a right block alone lowers the entry's
+       minimum. The model also replays every run at 64 entries.
    * - 8
      - 37,400 non-flop cells at the implied 0.073 um2 is below the smallest
        two-input gate. A core sized from the scan netlist alone leaves out the

@@ -351,8 +351,7 @@ The peak rate is one quad a cycle, set by the fine rasterizer. The units ahead
 of it run faster than that on average, and the units after it take a quad every
 cycle when nothing stalls. The depth test loses cycles to same-pixel hazards,
 to a full output queue while ``quad_ready`` is low, and whenever the coarse
-rasterizer falls behind (a group whose row needs two depth-register-file
-updates takes two cycles). Empty quads cost no fine cycle, because the fine
+rasterizer falls behind. Empty quads cost no fine cycle, because the fine
 rasterizer's conservative quad mask skips them.
 
 The sustained workload is the testbench run ``workload``, whose case the

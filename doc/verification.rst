@@ -132,10 +132,10 @@ clk-domain resets).
      - 0
      - 1
    * - depth
-     - 179
-     - 4,249
-     - 13
-     - 41
+     - 197
+     - 4,297
+     - 14
+     - 49
      - 1
    * - stencil
      - 181
@@ -245,7 +245,14 @@ depth
   bound loses a quad. Last, GREATER and GEQUAL triangles one code below an
   entry minimum of 0xFFFF, which are culled everywhere, and a LESS exact update
   to 0xFFFE that lets the next triangle at 0xFFFF be culled. A bit lost from
-  any entry's minimum stops these culls and changes BLOCKS_CULLED.
+  any entry's minimum stops these culls and changes BLOCKS_CULLED. A final
+  tile draws LESS triangles that write only the right block of an 8x4 entry,
+  below the entry's minimum, in both block rows of two groups. In group (0, 0)
+  the left blocks lie outside the box. In group (1, 0) a steep slope leaves
+  the touched left blocks failing everywhere against an exact entry of
+  0x8000. A GREATER triangle over each group then lies between the new and
+  the old minimum, so it reaches the right blocks' quads only if the right
+  block's widening lowered the entry (row 7).
 
 stencil
   Every stencil op on each outcome (stencil fail, depth fail, pass), every
@@ -289,7 +296,9 @@ suppression by a stencil op, and two identical opaque triangles of 63 quads
 (every quad killed at distance 63) and of 64 quads (no kill), and the depth
 run's corner slivers, each of which must touch its block and cover one sample.
 It also checks the depth run's culls one code below an entry minimum of
-0xFFFF, the hazard bound of a same-pixel chain and of pixels shared two and
+0xFFFF, the lowering of a 32-entry minimum by a right block that writes
+alone, with its left block outside the box and with it failing everywhere,
+the hazard bound of a same-pixel chain and of pixels shared two and
 three quads apart, and the kill bounds of a band drawn over its two rows. It
 also replays every run with HiZ culling forced off and with 32 entries, and
 requires the same quads and kills, because a culled block must never have
@@ -303,10 +312,10 @@ Mutation check
 --------------
 
 The sign-off mutant check draws 30 mutants over the whole design and 20 more in
-control logic. With the runs above it catches 27 of 30 and 19 of 20, at 64
-entries and at 32. At 64 entries three of the four survivors below change no
-port value under any input, and the fourth needs a counter beyond 16 million,
-so we keep no test for them:
+control logic. With the runs above it catches 27 of 30 and 19 of 20 at 64
+entries, and 28 of 30 and 19 of 20 at 32. At 64 entries three of the four
+survivors below change no port value under any input, and the fourth needs a
+counter beyond 16 million, so we keep no test for them:
 
 * ``hsr_zs_lane`` with the low-bank read enable of a lane held on while the
   lane's first stage is empty. The extra read goes to the address of the last
@@ -331,12 +340,35 @@ so we keep no test for them:
   hazards run. The chain in that run takes the counter past 0x10000 and checks
   the carries out of the two low bytes.
 
-With the block built at 32 entries the draw changes, and one survivor is a
-real gap in the cases. In ``hsr_hiz``, ``write[2*r+1] && lower[2*r+1]`` held
-at 0 stops a row whose right block alone may write from lowering the entry's
-minimum. No case draws a triangle that writes only the right block of a row
-below the entry's minimum and then one that the missing widening would cull,
-so this mutant survives and the case is still to be written.
+With the block built at 32 entries the draw changes, and one survivor of
+that draw was a real gap in the cases. In ``hsr_hiz``,
+``write[2*r+1] && lower[2*r+1]`` held at 0 stops a row whose right block
+alone may write from lowering the entry's minimum. No case drew a triangle
+that writes only the right block of a row below the entry's minimum and then
+one that the missing widening would cull. The last tile of the depth run now
+catches it:
+
+* In group (0, 0), a LESS triangle writes the right blocks of both rows at
+  0x400000 against a clear of 0xFFFFFF, and a GREATER triangle at 0x800000
+  over the whole group follows.
+* In group (1, 0), a flat triangle at 0x800000 sets both entries to 0x8000
+  by an exact update. A steep LESS triangle then writes the right blocks down
+  to 0 while its left blocks fail everywhere, and a GREATER triangle at
+  0x400000 follows.
+
+With the mutant the four entries keep their old minimum, so both GREATER
+triangles are culled, including the right blocks where their quads should
+pass.
+
+We applied the mutant by hand to a scratch copy of the repository and ran the
+bench there. The depth run fails at the first quad of the GREATER triangle in
+group (0, 0), and the other eleven runs pass. The depth run also fails with
+the mutant in the upper block row alone, in the lower row alone, and with only
+the group (1, 0) triangles in the tile. With the previous depth case every run
+passes on the mutant. The unmodified design passes all twelve runs. We then
+re-ran the sign-off mutant draw at 32 entries, which catches this mutant in
+the depth run and gives the figures above. The draw at 64 entries was not
+repeated.
 
 Before the latest tests the same draw left two more survivors. The entry
 minimum one code above the triangle in the depth run answers a bit lost from

@@ -886,6 +886,18 @@ def case_depth(case):
     case.tile_end()
     case.wait_idle()
 
+    # Writes in the right block of an entry alone must lower the entry's minimum, or the GREATER
+    # triangle after them is culled over the right block's nearer samples. In group (0, 0) the left
+    # blocks are outside the box, and in group (1, 0) they are touched but fail everywhere.
+    case.tile_start()
+    case.tri(set_plane(rectangle((4, 7, 0, 7)), z24(0x400000)))
+    case.tri(set_plane(rectangle((0, 7, 0, 7), depth_func=GREATER, depth_write=0, opaque=0), z24(0x800000)))
+    case.tri(set_plane(rectangle((8, 15, 0, 7)), z24(0x800000)))
+    case.tri(set_plane(rectangle((8, 15, 0, 7)), z24(0x900000), -z24(0x400000)))
+    case.tri(set_plane(rectangle((8, 15, 0, 7), depth_func=GREATER, depth_write=0, opaque=0), z24(0x400000)))
+    case.tile_end()
+    case.wait_idle()
+
 
 def case_stencil(case):
     rng = case.rng

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gen_cases import CASES, Case, corner_edges, corner_sliver, rectangle, set_edges, set_plane, z24  # noqa: E402
 from hsr_model import (  # noqa: E402
-    CMD_TILE_START, CMD_TRIANGLE, REG_CLEAR_DEPTH, Descriptor, Model, round_depth,
+    CMD_TILE_START, CMD_TRIANGLE, GREATER, REG_CLEAR_DEPTH, Descriptor, Model, round_depth,
 )
 
 
@@ -140,6 +140,25 @@ def test_hiz_entry_minimum_one_code_above():
     assert all(entry == [0xFFFE, 0xFFFE] for entry in model.hiz)
     run(model, set_plane(rectangle((0, 31, 0, 31)), z24(0xFFFF00)))
     assert model.counters["blocks_culled"] == 128 and model.counters["quads_tested"] == 256
+
+
+def test_hiz_right_block_lowers_entry():
+    model = Model(32)
+    tile(model)
+    run(model, set_plane(rectangle((4, 7, 0, 3)), z24(0x400000)))
+    assert model.hiz[0] == [0x4000, 0xFFFF]
+    run(model, set_plane(rectangle((0, 7, 0, 3), depth_func=GREATER, depth_write=0, opaque=0), z24(0x800000)))
+    assert model.counters["blocks_culled"] == 0
+    assert [(word >> 8) & 0xF for word in quads(model)[4:]] == [2, 3, 2, 3]
+
+    # the left block is touched but fails everywhere, so the right block alone may write
+    tile(model)
+    run(model, set_plane(rectangle((8, 15, 0, 3)), z24(0x800000)))
+    assert model.hiz[1] == [0x8000, 0x8000]
+    slope = set_plane(rectangle((8, 15, 0, 3)), z24(0x900000), -z24(0x400000))
+    assert model.block_range(slope, 2, 0).tmin > 0x8000 and model.block_range(slope, 3, 0).tmin == 0
+    run(model, slope)
+    assert model.hiz[1] == [0x0000, 0x8000]
 
 
 # BOUNDS OF THE TIMED COUNTERS
