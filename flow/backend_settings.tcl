@@ -24,7 +24,14 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30 ;# um
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
-set clock_balance_step 20 ;# ps, about one balance buffer at the slow corner
+set clock_balance_step 25 ;# ps, one BUFx4 driving another at the slow corner (13 ps at the fast one)
+set clock_leaf_tolerance 30 ;# ps from the mean register latency at the slow corner
+set clock_retap_reach 75 ;# um from a leaf buffer to the driver of its new trunk net
+set clock_wire_delay 0.15 ;# ps per um of M5 clock wire with a buffer load, slow corner
+set clock_retap_max_pads 14
+set clock_straggler_tolerance 40 ;# ps from the mean register latency at the slow corner
+set clock_straggler_reach 40 ;# um from a register to the driver of its new leaf
+set clock_retap_passes 4
 set clock_trunk_rule clock_trunk
 set hold_margin 10 ;# ps, for the drop from block to flat timing
 # The dont-use list bars every cell below x1 drive, the HB delay cells among them. Hold repair takes them
@@ -101,6 +108,119 @@ proc write_stage_report {file_name} {
     puts $report [format "%-34s %10.1f ps" "$label WNS at $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
     puts $report [format "%-34s %10.1f ps" "$label TNS at $corner" \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  close $report
+}
+
+# REGISTER LATENCY BY GROUP
+# Registers are grouped by what clocks them, the free tree or a clock gate, and those on port paths are
+# counted apart, because sign-off holds them within 5% of the period (44 ps on clk) of the mean arrival.
+# Latencies are those that the port budgets are set against, midway between early and late.
+proc clock_gate_of {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_registers {} {
+  set names {}
+  set inputs [lmap port [get_ports {tri_* quad_* s_axi_*} -filter "direction == input"] {sta::get_port_pin $port}]
+  set outputs [lmap port [get_ports {tri_* quad_* kill_* s_axi_*} -filter "direction == output"] {sta::get_port_pin $port}]
+  foreach pin [concat [sta::find_fanout_pins $inputs 1 1 0 0 0 0] [sta::find_fanin_pins $outputs 1 1 0 0 0 0]] {
+    set cell [$pin instance]
+    if {$cell ne "NULL" && $cell ne [sta::top_instance]} {
+      dict set names [sta::get_full_name $cell] 1
+    }
+  }
+  return $names
+}
+
+proc register_latencies {} {
+  set ports [port_registers]
+  set rows {}
+  foreach clock {clk aclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set inst_name [sta::get_full_name [$pin instance]]
+      set gate [clock_gate_of [[sta::sta_to_db_pin $pin] getNet]]
+      set offsets {}
+      dict for {corner time} $corners {
+        dict set offsets $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+      }
+      lappend rows [list $clock $inst_name $gate [dict exists $ports $inst_name] $offsets \
+        [dict map {corner time} $corners {expr {$time * 1e12}}]]
+    }
+  }
+  return $rows
+}
+
+proc report_register_latency {file_name} {
+  set rows [register_latencies]
+  set report [open $file_name w]
+  puts $report [format "%-6s %-6s %-8s %7s %9s %9s %9s" clock corner group count min mean max]
+  foreach clock {clk aclk} {
+    foreach corner {slow fast} {
+      foreach group {free gated port all} {
+        set values {}
+        foreach row $rows {
+          lassign $row row_clock name gate port offsets latencies
+          if {$row_clock ne $clock} {
+            continue
+          }
+          if {($group eq "free" && $gate ne "") || ($group eq "gated" && $gate eq "") || ($group eq "port" && !$port)} {
+            continue
+          }
+          lappend values [dict get $latencies $corner]
+        }
+        if {![llength $values]} {
+          continue
+        }
+        puts $report [format "%-6s %-6s %-8s %7d %9.1f %9.1f %9.1f" $clock $corner $group [llength $values] \
+          [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+          [tcl::mathfunc::max {*}$values]]
+      }
+    }
+  }
+  puts $report "\nport registers farthest from the mean (ps, slow and fast)"
+  set ranked {}
+  foreach row $rows {
+    lassign $row clock name gate port offsets
+    if {$port} {
+      set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+      lappend ranked [list $worst $clock $name $gate [dict get $offsets slow] [dict get $offsets fast]]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 24] {
+    lassign $entry worst clock name gate slow fast
+    puts $report [format "%-5s %8.1f %8.1f  %s %s" $clock $slow $fast $name [expr {$gate ne "" ? "(behind $gate)" : ""}]]
+  }
+  puts $report "\nclock gates by mean register offset at the slow corner (ps)"
+  set gates {}
+  foreach row $rows {
+    lassign $row clock name gate port offsets
+    if {$gate ne ""} {
+      dict lappend gates $gate [dict get $offsets slow]
+    }
+  }
+  set ranked {}
+  dict for {gate values} $gates {
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] $gate]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    puts $report [format "%8.1f %5d  %s" {*}$entry]
   }
   close $report
 }

@@ -149,11 +149,8 @@ dict for {inst pins} $macro_clock_pins {
   incr macro_index
 }
 
-# BALANCE BETWEEN THE CLOCKS
-# clk and aclk come from one source and every path between them is timed, but the tree builder balances each
-# clock alone. aclk has far fewer registers and a shallower tree, so buffers go in at its port until its mean
-# register latency reaches that of clk at either corner. Buffers and wires scale apart between the corners,
-# and stopping at the first corner that balances keeps the other within one buffer.
+# MEAN REGISTER LATENCY
+# At the slow corner with side max, and at the fast one with side min.
 proc mean_register_latency {clock side} {
   set total 0.0
   set count 0
@@ -164,6 +161,226 @@ proc mean_register_latency {clock side} {
   return [expr {$total / $count}]
 }
 
+# LATE LEAVES
+# The tree builder hangs a few leaf clusters of the free registers on a distant tap, and the register file
+# buffers above sit at the end of a leaf. Each such buffer whose sinks arrive more than the tolerance away from
+# the mean register latency moves to the trunk or clock gate net within reach that best makes up the
+# difference, behind as many padding buffers as that net is early. A move stands only if the measured arrival
+# comes closer to the mean.
+proc net_sink_arrival {net_name} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc net_driver_arrival {net_name} {
+  return [get_property [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] arrival_max_rise]
+}
+
+proc retap_candidates {clock} {
+  set buffers {}
+  lassign [clock_tree_nets [[ord::get_db_block] findNet $clock]] leaves trunks
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    if {[pure_leaf $net] && ([drives_flops $net] || [string match clknet_macro_* [$net getName]])} {
+      lappend buffers [$driver getInst]
+    } elseif {![drives_flops $net]} {
+      lappend trunks $net
+    }
+  }
+  return [list $buffers $trunks]
+}
+
+# A leaf net that drives clock pins only, so that moving its buffer moves nothing else.
+proc pure_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The distance in um from a point to the nearest pin of a net, where a tap can join its wire.
+proc net_distance {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return [expr {$nearest / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Connects the buffer's input to the net through a chain of padding buffers beside it, and returns them.
+proc retap_buffer {buffer net pads} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  lassign [$input getAvgXY] -> x y
+  set created {}
+  for {set index 0} {$index < $pads} {incr index} {
+    set name clkbuf_retap_$::retap_pad_count
+    incr ::retap_pad_count
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_balance_buffer] $name]
+    set pad_net [odb::dbNet_create $block clknet_retap_$::retap_pad_count]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    lappend created $pad
+    set net $pad_net
+  }
+  $input disconnect
+  $input connect $net
+  return $created
+}
+
+proc remove_pads {pads} {
+  foreach pad [lreverse $pads] {
+    set net [[$pad findITerm Y] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set retap_pad_count 0
+foreach clock {clk aclk} {
+  set retap_count 0
+  set straggler_count 0
+  set target [mean_register_latency $clock max]
+  for {set pass 0} {$pass < $clock_retap_passes} {incr pass} {
+    lassign [retap_candidates $clock] buffers trunks
+    set moves {}
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      set input [$buffer findITerm A]
+      set offset [expr {[net_sink_arrival [$output getName]] - $target}]
+      if {abs($offset) <= $clock_leaf_tolerance} {
+        continue
+      }
+      set wanted [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] - $offset}]
+      lassign [$input getAvgXY] -> x y
+      set best ""
+      set best_error 0
+      set best_pads 0
+      foreach trunk $trunks {
+        if {[$trunk getFirstOutput] eq "NULL" || $trunk eq [$input getNet]} {
+          continue
+        }
+        set distance [net_distance $trunk $x $y]
+        if {$distance > $clock_retap_reach} {
+          continue
+        }
+        set early [expr {$wanted - [net_driver_arrival [$trunk getName]] - $clock_wire_delay * $distance}]
+        set pads [expr {max(0, min($clock_retap_max_pads, round($early / $clock_balance_step)))}]
+        set error [expr {abs($early - $pads * $clock_balance_step) + $clock_wire_delay * $distance}]
+        if {$best eq "" || $error < $best_error || ($error == $best_error && $pads < $best_pads)} {
+          set best $trunk
+          set best_error $error
+          set best_pads $pads
+        }
+      }
+      if {$best ne "" && $best_error < abs($offset) - $clock_leaf_tolerance / 2} {
+        lappend moves [list $buffer [$input getNet] $best $best_pads $offset]
+      }
+    }
+    if {![llength $moves]} {
+      break
+    }
+    set applied {}
+    foreach move $moves {
+      lassign $move buffer old new pads offset
+      lappend applied [concat $move [list [retap_buffer $buffer $new $pads]]]
+    }
+    estimate_parasitics -placement
+    foreach move $applied {
+      lassign $move buffer old new pads offset created
+      set after [expr {[net_sink_arrival [[[$buffer findITerm Y] getNet] getName]] - $target}]
+      if {abs($after) < abs($offset)} {
+        utl::report [format "Clock: %s from %s to %s behind %d pads, %+.1f ps to %+.1f ps from the mean" \
+          [$buffer getName] [$old getName] [$new getName] $pads $offset $after]
+        incr retap_count
+      } else {
+        utl::report [format "Clock: %s kept on %s, %+.1f ps from the mean and %+.1f ps on %s behind %d pads" \
+          [$buffer getName] [$old getName] $offset $after [$new getName] $pads]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $old
+        remove_pads $created
+      }
+    }
+    estimate_parasitics -placement
+  }
+  utl::report "Clock: $retap_count moves of $clock leaf and register file buffers, $retap_pad_count padding buffers"
+
+  # STRAGGLERS
+  # A register that is still far from the mean, on a leaf that no trunk can bring in time, moves to the nearest
+  # leaf within reach whose sinks arrive within the tolerance and which has room. A leaf buffer left without
+  # sinks is removed.
+  set leaf_loads {}
+  lassign [retap_candidates $clock] buffers
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    set arrival [net_sink_arrival [$net getName]]
+    if {[drives_flops $net] && abs($arrival - $target) <= $clock_leaf_tolerance} {
+      dict set leaf_loads $net [llength [$net getITerms]]
+    }
+  }
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter is_clock] {
+    set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set old [$iterm getNet]
+    if {abs($offset) <= $clock_straggler_tolerance || [[[$iterm getInst] getMaster] isBlock] || [clock_gate_of $old] ne "" || \
+        [dict exists $leaf_loads $old]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    set best ""
+    set best_distance 0
+    dict for {net loads} $leaf_loads {
+      lassign [[$net getFirstOutput] getAvgXY] -> driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      if {$loads <= $clock_cluster_size + 2 && $distance <= $clock_straggler_reach && \
+          ($best eq "" || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr leaf_loads $best
+    utl::report [format "Clock: %s from %s to %s, %+.1f ps from the mean" [get_full_name $pin] [$old getName] \
+      [$best getName] $offset]
+    incr straggler_count
+    if {[llength [$old getITerms]] == 1} {
+      set buffer [[$old getFirstOutput] getInst]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+    }
+  }
+  estimate_parasitics -placement
+  utl::report "Clock: $straggler_count $clock registers moved to another leaf"
+}
+
+# BALANCE BETWEEN THE CLOCKS
+# clk and aclk come from one source and every path between them is timed, but the tree builder balances each
+# clock alone. aclk has far fewer registers and a shallower tree, so buffers go in at its port until its mean
+# register latency reaches that of clk at either corner. Buffers and wires scale apart between the corners,
+# and stopping at the first corner that balances keeps the other within one buffer.
 proc latency_deficits {} {
   set deficits {}
   foreach side {max min} {
