@@ -47,8 +47,16 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole sign-off: every stage to GDS and the hand-off views, then the command and the project's own checks.
+# Each check runs even when one before it fails, and the target fails if any did.
+signoff: views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-physical || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

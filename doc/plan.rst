@@ -710,6 +710,39 @@ are ``hsr_clock_gate`` instances around ICGx1, whose test enable is
      - 1
      - as in ``func``
 
+Clock tree
+~~~~~~~~~~
+
+Most registers sit behind a clock gate. The synthesized netlist has 201 gates
+and 13,288 registers, of which about 11,600 are gated and 1,640 are free. The
+tree builder makes one tree over the gates, in which each gate counts with the
+latency of the tree below it, and one tree over the free registers, whose root
+it delays until the two match. We build on that with these settings and steps:
+
+* Wires are estimated on M5, which has about a third of the resistance that
+  the platform assumes for clock wires, and the tree routes on M4 to M7.
+* Buffers are BUFx4, BUFx8 and BUFx12 with a BUFx16f root, in clusters of at
+  most 20 sinks and 30 um. Trunk nets get double spacing at minimum width.
+* The register files' clock pins come off the net before the tree is built,
+  so that they do not get a tree of their own ahead of the flops, and each
+  register file is hung on the register tree through a BUFx12 beside its pins.
+* Some leaf clusters of the free registers and the register file buffers
+  land on distant taps, 30 to 125 ps after the mean register latency. Each
+  leaf or register file buffer more than 30 ps from the mean moves to the
+  trunk or clock gate net within 75 um that makes up the difference, behind
+  BUFx4 padding (25 ps each at SS, 13 ps at FF). A move stands only if the
+  measured arrival improves.
+* ``aclk`` reaches far fewer registers, so BUFx4 buffers at its port bring its
+  mean register latency to that of ``clk``.
+
+Sign-off holds every register on a port path within 5% of the period (44 ps on
+``clk``) of the mean register latency at each corner. Our own check holds the
+skew that OpenSTA reports on each clock to 60 ps and the latest register clock
+pin to 400 ps at each corner. A gate's clock pin arrives ahead of its
+registers by the gate and the tree below it, so a gate enable has less time
+than a register in the same place, and the gate's own setup (about 60 ps at
+SS) comes on top.
+
 Scan
 ~~~~
 

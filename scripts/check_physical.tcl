@@ -126,55 +126,43 @@ if {$routed} {
   set parasitics "estimated from placement"
 }
 
-# report_clock_skew adds the clock uncertainty to the skew of the worst launch and capture pair,
-# so the uncertainty is taken off again before the skew is held to the limit.
-proc skew_of {text clock} {
-  set current ""
-  set uncertainty 0.0
-  foreach line [split $text "\n"] {
-    if {[regexp {^Clock (\S+)} $line -> current]} {
-      continue
-    }
-    if {$current ne $clock} {
-      continue
-    }
-    regexp {^\s*([-\d.]+) clock uncertainty} $line -> uncertainty
-    if {[regexp {^\s*([-\d.]+) setup skew} $line -> skew]} {
-      return [list [expr {$skew - $uncertainty}] $skew $uncertainty]
+# Skew is the spread of register clock latency within each clock, and insertion delay is its latest register
+# clock pin. Latency is taken midway between early and late, as the port budgets take it. Clock gates and
+# register files are left out, because both are clocked ahead of the registers on purpose.
+foreach clock {clk aclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $pins]} {
+    result "clock $clock" 0 "no register latency measured"
+    continue
+  }
+  set latencies {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend latencies $corner [expr {$time * 1e12}]
     }
   }
-  return {}
+  foreach corner {slow fast} {
+    if {![dict exists $latencies $corner]} {
+      result "skew $clock $corner" 0 "no latency at the $corner corner"
+      continue
+    }
+    set values [dict get $latencies $corner]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    result "skew $clock $corner" [expr {$high - $low <= $skew_limit}] \
+      [format "%.1f ps over %d registers (%.1f to %.1f ps), limit %d ps, %s" [expr {$high - $low}] \
+        [llength $values] $low $high $skew_limit $parasitics]
+    result "insertion $clock $corner" [expr {$high <= $insertion_limit}] \
+      [format "latest register clock pin %.1f ps, mean %.1f ps, limit %d ps" $high \
+        [expr {[dict get $means $corner] * 1e12}] $insertion_limit]
+  }
 }
 
 foreach corner {slow fast} {
-  sta::redirect_string_begin
-  report_clock_skew -setup -scenes $corner -digits 1
-  set skew_text [sta::redirect_string_end]
   set report [open $work_dir/clocks_$corner.txt w]
-  puts $report $skew_text
-  foreach clock {clk aclk} {
-    sta::redirect_string_begin
-    report_clock_latency -scenes $corner -clocks $clock -digits 1
-    set latency_text [sta::redirect_string_end]
-    puts $report $latency_text
-
-    set skew [skew_of $skew_text $clock]
-    if {![llength $skew]} {
-      result "skew $clock $corner" 0 "no skew reported"
-    } else {
-      lassign $skew tree reported uncertainty
-      result "skew $clock $corner" [expr {$tree <= $skew_limit}] \
-        [format "%.1f ps (%s reported less %s uncertainty), limit %d ps, %s" $tree $reported $uncertainty \
-          $skew_limit $parasitics]
-    }
-
-    set low ""
-    set high ""
-    regexp -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$} $latency_text -> low high
-    result "insertion $clock $corner" [expr {$high ne "" && $high <= $insertion_limit}] \
-      [expr {$high eq "" ? "no latency reported" :
-        "$low to $high ps over the register clock pins, limit $insertion_limit ps"}]
-  }
+  sta::redirect_string_begin
+  report_clock_latency -scenes $corner -digits 1
+  puts $report [sta::redirect_string_end]
   close $report
 }
 

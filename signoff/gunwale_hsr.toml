@@ -1,5 +1,7 @@
 include = "signoff/gunwale_hsr.limits.toml"
 design = "design.json"
+# About 100,000 cells after layout, so every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
