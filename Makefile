@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/gunwale_hsr.toml
 
-.PHONY: all model model-test lint bench ci early check-floorplan signoff clean
+.PHONY: all model model-test lint bench ci early check-floorplan picture signoff clean
 
 all: place
 
@@ -37,6 +37,10 @@ early: $(BUILD)/4_place.odb
 
 check-floorplan: $(BUILD)/4_place.odb
 	openroad -no_init -exit -threads $(NUM_THREADS) scripts/check_floorplan.tcl
+
+# The README's picture, drawn without a display from the final database.
+picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/layout_picture.tcl
 
 ci:
 	$(PYTHON) -m pytest -q model/test_model.py
