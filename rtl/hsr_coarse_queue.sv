@@ -27,32 +27,32 @@ module hsr_coarse_queue
 
   // Each queue keeps its oldest item in a head register, so that the fine
   // rasterizer starts its block stage from flops and not from a read multiplexer.
-  localparam int TRIANGLE_STORE = 3;
+  localparam int TRIANGLE_STORE = 4;
   localparam int BLOCK_STORE = 7;
 
   // TRIANGLE RECORDS
   logic           tri_head_valid;
   logic [1:0]     tri_write;
   logic [1:0]     tri_read;
-  logic [1:0]     tri_stored;
+  logic [2:0]     tri_stored;
   logic           tri_to_head;
   logic           tri_to_store;
   logic           tri_from_store;
   fine_triangle_t tri_entry [TRIANGLE_STORE];
 
-  assign tri_to_head = tri_push && (!tri_head_valid || (tri_pop && tri_stored == 2'd0));
+  assign tri_to_head = tri_push && (!tri_head_valid || (tri_pop && tri_stored == 3'd0));
   assign tri_to_store = tri_push && !tri_to_head;
-  assign tri_from_store = tri_pop && tri_stored != 2'd0;
+  assign tri_from_store = tri_pop && tri_stored != 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tri_head_valid <= 1'b0;
       tri_write <= 2'd0;
       tri_read <= 2'd0;
-      tri_stored <= 2'd0;
+      tri_stored <= 3'd0;
     end else begin
       if (tri_pop) begin
-        tri_head_valid <= tri_stored != 2'd0 || tri_push;
+        tri_head_valid <= tri_stored != 3'd0 || tri_push;
       end else if (tri_push) begin
         tri_head_valid <= 1'b1;
       end
@@ -62,7 +62,7 @@ module hsr_coarse_queue
       if (tri_from_store) begin
         tri_read <= tri_read == 2'(TRIANGLE_STORE - 1) ? 2'd0 : tri_read + 2'd1;
       end
-      tri_stored <= tri_stored + 2'(tri_to_store) - 2'(tri_from_store);
+      tri_stored <= tri_stored + 3'(tri_to_store) - 3'(tri_from_store);
     end
   end
 
@@ -70,9 +70,11 @@ module hsr_coarse_queue
     logic           entry_clk;
     fine_triangle_t record;
 
+    // A record that goes straight to the head also lands in the free slot at
+    // tri_write, which nothing reads. The gate enable then leaves out tri_pop.
     hsr_clock_gate u_gate (
       .clk(clk),
-      .enable(tri_to_store && tri_write == 2'(i)),
+      .enable(tri_push && tri_write == 2'(i)),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -97,9 +99,10 @@ module hsr_coarse_queue
     tri_head <= tri_from_store ? tri_entry[tri_read] : tri_push_record;
   end
 
-  // A pop in the same cycle makes room, so that a record holds its slot for
-  // four cycles and single-quad triangles still run at one a cycle.
-  assign tri_full = tri_head_valid && tri_stored == 2'(TRIANGLE_STORE) && !tri_pop;
+  // Full comes from flops alone, because a pop is decided late in the fine
+  // rasterizer and the coarse issue feeds clock gate enables back to the
+  // triangle port. The fourth store entry covers the cycle that this costs.
+  assign tri_full = tri_head_valid && tri_stored == 3'(TRIANGLE_STORE);
   assign tri_valid = tri_head_valid;
 
   // BLOCK ENTRIES
