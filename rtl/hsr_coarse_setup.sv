@@ -97,25 +97,30 @@ module hsr_coarse_setup
   box_t             first_box;
   attr_t            first_attr;
 
+  // The gates open on valid bits alone, and the late load decision selects
+  // between new and held data. A gate's clock pin arrives ahead of its
+  // registers, and first_load ends a ready chain from the coarse issue.
   hsr_clock_gate u_first_gate (
     .clk(clk),
-    .enable(first_load && in_valid),
+    .enable(in_valid),
     .test_enable(test_enable),
     .gated_clk(first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    first_cmd <= in_cmd;
-    first_a <= in_a;
-    first_b <= in_b;
-    first_c <= in_c;
-    first_plane <= origin_plane;
-    first_dzdx <= in_dzdx;
-    first_dzdy <= in_dzdy;
-    first_span_x <= in_span_x;
-    first_span_y <= in_span_y;
-    first_box <= in_box;
-    first_attr <= in_attr;
+    if (first_load) begin
+      first_cmd <= in_cmd;
+      first_a <= in_a;
+      first_b <= in_b;
+      first_c <= in_c;
+      first_plane <= origin_plane;
+      first_dzdx <= in_dzdx;
+      first_dzdy <= in_dzdy;
+      first_span_x <= in_span_x;
+      first_span_y <= in_span_y;
+      first_box <= in_box;
+      first_attr <= in_attr;
+    end
   end
 
   // STAGE 2: CORNER VALUES
@@ -209,13 +214,15 @@ module hsr_coarse_setup
 
   hsr_clock_gate u_second_gate (
     .clk(clk),
-    .enable(second_load && first_valid),
+    .enable(first_valid),
     .test_enable(test_enable),
     .gated_clk(second_clk)
   );
 
   always_ff @(posedge second_clk) begin
-    out_triangle <= setup;
+    if (second_load) begin
+      out_triangle <= setup;
+    end
   end
 
   // VALID BITS

@@ -67,7 +67,6 @@ module hsr_tri_in
   localparam int SLICES = 8;
   localparam int SLICE_BITS = 48;
 
-  logic                    main_clk;
   logic                    spare_clk;
   logic [1:0]              main_cmd;
   logic [377:0]            main_data;
@@ -79,15 +78,9 @@ module hsr_tri_in
   logic                    spare_tile;
 
   // Both entries load whenever they may, because valid bits track what they
-  // hold. The gate enables then come from flops and the downstream ready, not
-  // from the port, whose budget leaves no room for a gate's early clock pin.
-  hsr_clock_gate u_main_gate (
-    .clk(clk),
-    .enable(main_free),
-    .test_enable(test_enable),
-    .gated_clk(main_clk)
-  );
-
+  // hold. The spare gate's enable comes from a flop, not from the port, whose
+  // budget leaves no room for a gate's early clock pin. The main entry has no
+  // gate, because main_free ends the ready chain from the coarse rasterizer.
   hsr_clock_gate u_spare_gate (
     .clk(clk),
     .enable(!spare_valid),
@@ -95,16 +88,20 @@ module hsr_tri_in
     .gated_clk(spare_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    main_cmd <= spare_valid ? spare_cmd : tri_cmd;
-    main_data <= spare_valid ? spare_data : tri_data[377:0];
-    main_config <= spare_valid ? spare_config : tile_config;
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      main_cmd <= spare_valid ? spare_cmd : tri_cmd;
+      main_data <= spare_valid ? spare_data : tri_data[377:0];
+      main_config <= spare_valid ? spare_config : tile_config;
+    end
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_main_tile
     (* keep *)
-    always_ff @(posedge main_clk) begin
-      main_tile[s] <= spare_valid ? spare_tile : in_tile;
+    always_ff @(posedge clk) begin
+      if (main_free) begin
+        main_tile[s] <= spare_valid ? spare_tile : in_tile;
+      end
     end
   end
 
