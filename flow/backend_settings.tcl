@@ -29,6 +29,7 @@ set clock_leaf_tolerance 30 ;# ps from the mean register latency at the slow cor
 set clock_retap_reach 75 ;# um from a leaf buffer to the driver of its new trunk net
 set clock_wire_delay 0.15 ;# ps per um of M5 clock wire with a buffer load, slow corner
 set clock_retap_max_pads 14
+set clock_macro_advance 60 ;# ps ahead of the mean at the slow corner, for register file clock pins
 set clock_straggler_tolerance 40 ;# ps from the mean register latency at the slow corner
 set clock_straggler_reach 40 ;# um from a register to the driver of its new leaf
 set clock_retap_passes 4

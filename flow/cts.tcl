@@ -164,9 +164,9 @@ proc mean_register_latency {clock side} {
 # LATE LEAVES
 # The tree builder hangs a few leaf clusters of the free registers on a distant tap, and the register file
 # buffers above sit at the end of a leaf. Each such buffer whose sinks arrive more than the tolerance away from
-# the mean register latency moves to the trunk or clock gate net within reach that best makes up the
-# difference, behind as many padding buffers as that net is early. A move stands only if the measured arrival
-# comes closer to the mean.
+# their goal (the mean register latency, or for a register file a set time ahead of it) moves to the trunk or
+# clock gate net within reach that best makes up the difference, behind as many padding buffers as that net
+# is early. A move stands only if the measured arrival comes closer to the goal.
 proc net_sink_arrival {net_name} {
   set arrivals {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
@@ -206,6 +206,15 @@ proc pure_leaf {net} {
     }
   }
   return 1
+}
+
+# Register files are clocked ahead of the mean. Their inputs need about 50 ps of hold, and their input and
+# read paths have setup slack to spare.
+proc leaf_goal {net target} {
+  if {[string match clknet_macro_* [$net getName]]} {
+    return [expr {$target - $::clock_macro_advance}]
+  }
+  return $target
 }
 
 # The distance in um from a point to the nearest pin of a net, where a tap can join its wire.
@@ -266,7 +275,7 @@ foreach clock {clk aclk} {
     foreach buffer $buffers {
       set output [[$buffer findITerm Y] getNet]
       set input [$buffer findITerm A]
-      set offset [expr {[net_sink_arrival [$output getName]] - $target}]
+      set offset [expr {[net_sink_arrival [$output getName]] - [leaf_goal $output $target]}]
       if {abs($offset) <= $clock_leaf_tolerance} {
         continue
       }
@@ -307,13 +316,14 @@ foreach clock {clk aclk} {
     estimate_parasitics -placement
     foreach move $applied {
       lassign $move buffer old new pads offset created
-      set after [expr {[net_sink_arrival [[[$buffer findITerm Y] getNet] getName]] - $target}]
+      set output [[$buffer findITerm Y] getNet]
+      set after [expr {[net_sink_arrival [$output getName]] - [leaf_goal $output $target]}]
       if {abs($after) < abs($offset)} {
-        utl::report [format "Clock: %s from %s to %s behind %d pads, %+.1f ps to %+.1f ps from the mean" \
+        utl::report [format "Clock: %s from %s to %s behind %d pads, %+.1f ps to %+.1f ps from its goal" \
           [$buffer getName] [$old getName] [$new getName] $pads $offset $after]
         incr retap_count
       } else {
-        utl::report [format "Clock: %s kept on %s, %+.1f ps from the mean and %+.1f ps on %s behind %d pads" \
+        utl::report [format "Clock: %s kept on %s, %+.1f ps from its goal and %+.1f ps on %s behind %d pads" \
           [$buffer getName] [$old getName] $offset $after [$new getName] $pads]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $old
@@ -461,6 +471,7 @@ write_db $build_dir/5_cts.odb
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_latency > $reports/5_cts_latency.txt
+report_register_latency $reports/5_cts_register_latency.txt
 report_clock_skew -setup > $reports/5_cts_skew.txt
 report_clock_skew -hold >> $reports/5_cts_skew.txt
 
