@@ -671,8 +671,9 @@ Power grid
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has:
 
 * M1 and M2 rails along the standard-cell rows
-* M5 straps across the core, which also cross the macros' M4 supply stripes
-  and connect them, so each macro has at least one strap over it
+* M5 strap pairs across the core every 2.7 um, which also cross the macros'
+  M4 supply stripes and connect them, so each 8.36 um wide macro has three
+  pairs over it
 * via stacks from M5 to M8 through M6 and M7
 * an M8 and M9 mesh, with the block's VDD and VSS pins on M9
 

@@ -25,7 +25,7 @@ set clock_cluster_diameter 30 ;# um
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 25 ;# ps, one BUFx4 driving another at the slow corner (13 ps at the fast one)
-set clock_leaf_tolerance 30 ;# ps from the mean register latency at the slow corner
+set clock_leaf_tolerance 20 ;# ps from the mean register latency at the slow corner
 set clock_retap_reach 75 ;# um from a leaf buffer to the driver of its new trunk net
 set clock_wire_delay 0.15 ;# ps per um of M5 clock wire with a buffer load, slow corner
 set clock_retap_max_pads 14

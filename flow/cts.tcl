@@ -162,11 +162,12 @@ proc mean_register_latency {clock side} {
 }
 
 # LATE LEAVES
-# The tree builder hangs a few leaf clusters of the free registers on a distant tap, and the register file
-# buffers above sit at the end of a leaf. Each such buffer whose sinks arrive more than the tolerance away from
-# their goal (the mean register latency, or for a register file a set time ahead of it) moves to the trunk or
-# clock gate net within reach that best makes up the difference, behind as many padding buffers as that net
-# is early. A move stands only if the measured arrival comes closer to the goal.
+# The tree builder hangs a few leaf clusters of the free registers on a distant tap, the register file buffers
+# above sit at the end of a leaf, and it balances gated branches coarsely. Each leaf buffer, register file
+# buffer or clock gate whose registers arrive more than the tolerance away from their goal (the mean register
+# latency, or for a register file a set time ahead of it) moves to the trunk or clock gate net within reach
+# that best makes up the difference, behind as many padding buffers as that net is early. A move stands only
+# if the measured arrival comes closer to the goal.
 proc net_sink_arrival {net_name} {
   set arrivals {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
@@ -183,8 +184,14 @@ proc net_driver_arrival {net_name} {
 
 proc retap_candidates {clock} {
   set buffers {}
+  set gates {}
   lassign [clock_tree_nets [[ord::get_db_block] findNet $clock]] leaves trunks
   foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+      }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
       continue
@@ -195,7 +202,42 @@ proc retap_candidates {clock} {
       lappend trunks $net
     }
   }
-  return [list $buffers $trunks]
+  return [list $buffers $trunks $gates]
+}
+
+# The clock input and output of a buffer or a clock gate.
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  return [expr {$input eq "NULL" ? [$inst findITerm CLK] : $input}]
+}
+
+proc clock_output {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output eq "NULL" ? [$inst findITerm GCLK] : $output}]
+}
+
+# The mean arrival of the registers below a net, through clock buffers.
+proc tree_sink_arrival {net} {
+  set arrivals {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -of_objects [get_nets [$current getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # A leaf net that drives clock pins only, so that moving its buffer moves nothing else.
@@ -233,7 +275,7 @@ proc net_distance {net x y} {
 # Connects the buffer's input to the net through a chain of padding buffers beside it, and returns them.
 proc retap_buffer {buffer net pads} {
   set block [ord::get_db_block]
-  set input [$buffer findITerm A]
+  set input [clock_input $buffer]
   lassign [$input getAvgXY] -> x y
   set created {}
   for {set index 0} {$index < $pads} {incr index} {
@@ -270,16 +312,21 @@ foreach clock {clk aclk} {
   set straggler_count 0
   set target [mean_register_latency $clock max]
   for {set pass 0} {$pass < $clock_retap_passes} {incr pass} {
-    lassign [retap_candidates $clock] buffers trunks
+    lassign [retap_candidates $clock] buffers trunks gates
     set moves {}
-    foreach buffer $buffers {
-      set output [[$buffer findITerm Y] getNet]
-      set input [$buffer findITerm A]
-      set offset [expr {[net_sink_arrival [$output getName]] - [leaf_goal $output $target]}]
+    foreach buffer [concat $buffers $gates] {
+      set output [[clock_output $buffer] getNet]
+      set input [clock_input $buffer]
+      set arrival [tree_sink_arrival $output]
+      if {$arrival eq ""} {
+        continue
+      }
+      set offset [expr {$arrival - [leaf_goal $output $target]}]
       if {abs($offset) <= $clock_leaf_tolerance} {
         continue
       }
-      set wanted [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] - $offset}]
+      set input_pin [get_pins [$buffer getName]/[[$input getMTerm] getName]]
+      set wanted [expr {[get_property $input_pin arrival_max_rise] - $offset}]
       lassign [$input getAvgXY] -> x y
       set best ""
       set best_error 0
@@ -316,8 +363,8 @@ foreach clock {clk aclk} {
     estimate_parasitics -placement
     foreach move $applied {
       lassign $move buffer old new pads offset created
-      set output [[$buffer findITerm Y] getNet]
-      set after [expr {[net_sink_arrival [$output getName]] - [leaf_goal $output $target]}]
+      set output [[clock_output $buffer] getNet]
+      set after [expr {[tree_sink_arrival $output] - [leaf_goal $output $target]}]
       if {abs($after) < abs($offset)} {
         utl::report [format "Clock: %s from %s to %s behind %d pads, %+.1f ps to %+.1f ps from its goal" \
           [$buffer getName] [$old getName] [$new getName] $pads $offset $after]
@@ -325,14 +372,14 @@ foreach clock {clk aclk} {
       } else {
         utl::report [format "Clock: %s kept on %s, %+.1f ps from its goal and %+.1f ps on %s behind %d pads" \
           [$buffer getName] [$old getName] $offset $after [$new getName] $pads]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $old
+        [clock_input $buffer] disconnect
+        [clock_input $buffer] connect $old
         remove_pads $created
       }
     }
     estimate_parasitics -placement
   }
-  utl::report "Clock: $retap_count moves of $clock leaf and register file buffers, $retap_pad_count padding buffers"
+  utl::report "Clock: $retap_count moves of $clock leaf buffers, register file buffers and clock gates, $retap_pad_count padding buffers"
 
   # STRAGGLERS
   # A register that is still far from the mean, on a leaf that no trunk can bring in time, moves to the nearest

@@ -73,7 +73,7 @@ set supply_pin_layer M9
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3} ;# three pairs over each register file
 set mesh_m8 {-width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0}
 set mesh_m9 {-width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0}
 set cut_pitch_m5_m8 0.078
