@@ -25,7 +25,7 @@ set clock_cluster_diameter 30 ;# um
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 25 ;# ps, one BUFx4 driving another at the slow corner (13 ps at the fast one)
-set clock_leaf_tolerance 20 ;# ps from the mean register latency at the slow corner
+set clock_leaf_tolerance 30 ;# ps from the mean register latency at the slow corner
 set clock_retap_reach 75 ;# um from a leaf buffer to the driver of its new trunk net
 set clock_wire_delay 0.15 ;# ps per um of M5 clock wire with a buffer load, slow corner
 set clock_retap_max_pads 14
@@ -33,6 +33,7 @@ set clock_macro_advance 60 ;# ps ahead of the mean at the slow corner, for regis
 set clock_straggler_tolerance 40 ;# ps from the mean register latency at the slow corner
 set clock_straggler_reach 40 ;# um from a register to the driver of its new leaf
 set clock_retap_passes 4
+set clock_leaf_slew 90 ;# ps at SS at a register clock pin, about 60 ps at the typical corner
 set clock_trunk_rule clock_trunk
 set hold_margin 10 ;# ps, for the drop from block to flat timing
 # The dont-use list bars every cell below x1 drive, the HB delay cells among them. Hold repair takes them

@@ -433,6 +433,28 @@ foreach clock {clk aclk} {
   utl::report "Clock: $straggler_count $clock registers moved to another leaf"
 }
 
+# LEAF SLEW
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner. A leaf buffer whose registers see
+# more than the SS equivalent takes the next larger clock buffer, up to BUFx16f.
+set upsized 0
+set sizes [concat $clock_buffers $clock_root_buffer]
+foreach clock {clk aclk} {
+  lassign [retap_candidates $clock] buffers
+  foreach buffer $buffers {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    set index [lsearch $sizes [[$buffer getMaster] getName]]
+    if {$worst > $clock_leaf_slew && $index >= 0 && $index < [llength $sizes] - 1} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr upsized
+    }
+  }
+}
+estimate_parasitics -placement
+utl::report "Clock: $upsized leaf buffers upsized for clock pin slew"
+
 # BALANCE BETWEEN THE CLOCKS
 # clk and aclk come from one source and every path between them is timed, but the tree builder balances each
 # clock alone. aclk has far fewer registers and a shallower tree, so buffers go in at its port until its mean
