@@ -77,6 +77,7 @@ set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3} ;# three pairs 
 set mesh_m8 {-width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0}
 set mesh_m9 {-width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0}
 set cut_pitch_m5_m8 0.078
+set stack_rows_m5_m8 6
 set cut_pitch_m8_m9 0.114
 
 # PLACEMENT

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stack from M5 to M8 lands V6 and V7 cuts. The default array puts them 34 nm apart where the
 # deck wants 45, so the cut pitch is given here and below.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
