@@ -728,11 +728,16 @@ it delays until the two match. We build on that with these settings and steps:
   so that they do not get a tree of their own ahead of the flops, and each
   register file is hung on the register tree through a BUFx12 beside its pins.
 * Some leaf clusters of the free registers and the register file buffers
-  land on distant taps, 30 to 125 ps after the mean register latency. Each
-  leaf or register file buffer more than 30 ps from the mean moves to the
-  trunk or clock gate net within 75 um that makes up the difference, behind
-  BUFx4 padding (25 ps each at SS, 13 ps at FF). A move stands only if the
-  measured arrival improves.
+  land on distant taps, 30 to 125 ps after the mean register latency, and the
+  tree builder balances gated branches only coarsely. Each leaf buffer,
+  register file buffer or clock gate more than 30 ps from its goal moves to
+  the trunk or clock gate net within 75 um that makes up the difference,
+  behind BUFx4 padding (25 ps each at SS, 13 ps at FF). A move stands only if
+  the measured arrival improves. The goal is the mean register latency, and
+  60 ps ahead of it for the register files, whose inputs need about 50 ps of
+  hold while their input and read paths have setup slack to spare.
+* A leaf buffer whose register clock pins see more than 90 ps of slew at SS
+  (about 60 ps at the typical corner) takes the next larger buffer.
 * ``aclk`` reaches far fewer registers, so BUFx4 buffers at its port bring its
   mean register latency to that of ``clk``.
 
