@@ -674,7 +674,9 @@ Signals route on M1 to M7, and M8 and M9 carry power only. The grid has:
 * M5 strap pairs across the core every 2.7 um, which also cross the macros'
   M4 supply stripes and connect them, so each 8.36 um wide macro has three
   pairs over it
-* via stacks from M5 to M8 through M6 and M7
+* via stacks from M5 to M8 through M6 and M7, at most six cuts tall, so
+  that the M6 pads stay within the 640 nm width limit of M6 and each V7 array
+  sits inside the M7 pad of the V6 array below it
 * an M8 and M9 mesh, with the block's VDD and VSS pins on M9
 
 Static IR drop is held to 2% of the supply on each rail (14 mV at the typical
