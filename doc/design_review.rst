@@ -95,7 +95,8 @@ in the testbench (``workload``, ``stalls``, ``hazards``, ``kills``, ``tiles``,
        netlist plus 15% plus 2,760 um2 of macros gives about 210 x 105 um, and
        the first routed run fixes the outline.
      - Placement utilization script on the placed and the routed database,
-       against 53%
+       against 53%: 55.5% routed in run r04 (55.9% with taps), within the
+       4-point tolerance
    * - 9
      - With ``quad_ready`` registered, the output stage sees a transfer a cycle
        late. It repeats a quad (a duplicate tag) or drops valid every other
@@ -114,7 +115,9 @@ in the testbench (``workload``, ``stalls``, ``hazards``, ``kills``, ``tiles``,
        entry indices are decoded before the loop, and the loop's cells take
        SLVT first (about 15% of cells, within the 32% cap).
      - The entry-to-entry path of the depth register file in ``hiz_region`` at
-       SS from the first placed run, and the Vt-mix check
+       SS from the first placed run, and the Vt-mix check (SLVT 9.5% in run
+       r04). Listed as a miss: after the clock tree the loop ends at entry
+       gate enables, -74.9 ps at SS extracted in run r02
    * - 11
      - The 16-bit maximum rounded up overflows at the far plane. A clear of
        0xFFFFFF rounds up to 0x10000, the saturated 0xFFFF stands for

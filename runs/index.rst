@@ -130,3 +130,33 @@ decap and taps, plus macros.
      - 0
      - 54.7% utilization
      - :doc:`r01_first_back_end_pass`
+   * - r02
+     - d278531
+     - routed, extracted, whole sign-off
+     - -113.7
+     - -34.4
+     - -8.6 (FF)
+     - 0
+     - 0 from the router; sign-off DRC: M6.W.2, V7.M7.EN.1
+     - 12,901 + 2,762 (55.5%)
+     - :doc:`r02_first_full_pass`
+   * - r03
+     - 6670b92
+     - clock tree, three trials
+     - -167.9
+     - -91.4
+     - -35.0 (FF)
+     - not run
+     - not routed
+     - 13,588 + 2,762
+     - :doc:`r03_clock_tree_trials`
+   * - r04
+     - e87053b
+     - routed, extracted, whole sign-off (frozen RTL)
+     - -341.2
+     - -168.2
+     - -4.4 (FF), -14.2 (SS)
+     - 0
+     - 0 from the router; sign-off DRC: none beyond stock rules
+     - 13,603 + 2,762 (55.9%)
+     - :doc:`r04_frozen_rtl_pass`
