@@ -1,6 +1,10 @@
 Runs
 ====
 
+RTL freeze: commit bc93b25, the last commit that changed ``rtl/``. Runs from
+r04 on build the frozen RTL, and an RTL change from here needs a reason from
+a report, a review or a failing test.
+
 One row per run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) in the ``func`` mode with 25 ps setup uncertainty and 5%
 derates, from estimated placement parasitics unless the stage says otherwise.
