@@ -49,7 +49,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) scan-shift
+	SCAN_DB=$(BUILD)/4_place.odb $(MAKE) scan-shift
 
 # The whole sign-off: every stage to GDS and the hand-off views, then the command and the project's own checks.
 # Each check runs even when one before it fails, and the target fails if any did.
