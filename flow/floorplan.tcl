@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * (1.0 + $area_growth) + $macro_area) / $target_utilization}]
+set core_area [expr {$routed_area / $target_utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $outline_grid]
 set core_width [expr {$core_height * $aspect_ratio}]
 set core_lx $die_margin
@@ -56,7 +56,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 set report [open $reports/2_floorplan.txt w]
 puts $report [format "synthesized cell area      %10.1f um2" $cell_area]
-puts $report [format "growth allowance           %10.1f um2 (%.0f%%)" [expr {$cell_area * $area_growth}] [expr {$area_growth * 100}]]
+puts $report [format "routed area of run r04     %10.1f um2" $routed_area]
 puts $report [format "macro area                 %10.1f um2" $macro_area]
 puts $report [format "core area at %.0f%%          %10.1f um2" [expr {$target_utilization * 100}] $core_area]
 puts $report [format "core outline               %10.2f x %.2f um (%.1f um2)" $core_width $core_height [expr {$core_width * $core_height}]]

@@ -2,7 +2,7 @@ source flow/layout_settings.tcl
 
 # LIMITS
 set planned_utilization 0.53
-set utilization_tolerance 0.04 ;# routed database
+set utilization_tolerance 0.01 ;# routed database
 set slvt_limit 0.32            ;# share of standard cells
 set skew_limit 60              ;# ps, at each corner
 set insertion_limit 400        ;# ps, latest register clock pin at each corner

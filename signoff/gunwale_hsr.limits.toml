@@ -72,3 +72,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_quad_rate_permille"
 min = 900
+
+# Outline: a 2:1 core at 53% utilization. The routed area at RTL freeze, 16,364.7 um2 of cells and
+# macros, needs a 249.48 x 124.74 um core, or 253.80 x 129.06 um with the 2.16 um die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 32800
