@@ -31,7 +31,8 @@ set slvt_pattern {*_ASAP7_75t_SL}
 
 # FLOORPLAN
 set target_utilization 0.53
-set area_growth 0.08 ;# cell area growth from the scan netlist to routing, from runs p04 and p05
+# The outline is sized from the routed area of run r04 (cells without fill, and macros) at RTL freeze.
+set routed_area 16364.7 ;# um2
 set aspect_ratio 2.0 ;# width over height, long side north
 set die_margin 2.16 ;# multiple of the row height and the M4 pitch
 set outline_grid 0.54 ;# two rows, so the width stays on the site grid
@@ -74,7 +75,7 @@ set supply_pin_layer M9
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3} ;# three pairs over each register file
-set mesh_m8 {-width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0}
+set mesh_m8 {-width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0} ;# twice the M9 density, for the register files
 set mesh_m9 {-width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0}
 set cut_pitch_m5_m8 0.078
 set stack_rows_m5_m8 6
@@ -83,6 +84,11 @@ set cut_pitch_m8_m9 0.114
 # PLACEMENT
 set place_density 0.62
 set place_pad_sites 1
+# Placement times every path against this much extra clock uncertainty, which stands for the skew and the
+# hold cells that the tree and its repair add later. It is taken off again before the tree is built.
+set place_skew_allowance 40 ;# ps
+set slew_margin 10 ;# percent, held by every electrical repair
+set cap_margin 10 ;# percent
 
 # SCAN
 set scan_chain_count 16

@@ -10,6 +10,8 @@ foreach lib $slow_libs { read_liberty $lib }
 # scan_en stays free while cells are placed and repaired, so its tree is buffered like any other net.
 set ::scan_en_free 1
 read_sdc $sdc_file
+set_clock_uncertainty -setup [expr {25 + $place_skew_allowance}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {50 + $place_skew_allowance}] [get_clocks aclk]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -41,7 +43,7 @@ if {[file exists flow/scan.tcl]} {
 # also clears the resizer's driver list, which the stitch leaves pointing at removed cells.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # TIMING REPAIR
 # SLVT is allowed in the repair only, so that the resizer can speed up the paths that miss; the Vt-mix
@@ -59,8 +61,11 @@ proc repair_setup {} {
 # REGION MEMBERS
 # Buffers that placement and repair added inside u_coarse join no group, so the legalizer would push
 # them out of the region and stretch the one-cycle update loop. A new cell joins the region's group
-# when its name carries the u_coarse path or when every cell it connects to is already a member.
+# when its name carries the u_coarse path, or when it lies inside the region and every cell it connects
+# to is already a member. Buffers that placement left outside the region stay out: with 567 of them
+# pulled in, legalization failed (DPL-0017) on a register inside the region.
 proc join_region {block group} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
   set joined 1
   while {$joined} {
     set joined 0
@@ -69,7 +74,10 @@ proc join_region {block group} {
         continue
       }
       set member [regexp {^u_coarse[./]} [string map {\\ {}} [$inst getName]]]
-      if {!$member && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set bbox [$inst getBBox]
+      set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && \
+        [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+      if {!$member && $inside && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         set member 1
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
@@ -100,18 +108,37 @@ join_region $block $group
 
 # LEGALIZATION
 # Legalization moved cells of the depth register file loop by enough to cost about 90 ps, so the
-# repair runs once more on legal positions and the few cells it touches are legalized again.
+# repair runs once more on legal positions and the few cells it touches are legalized again. The
+# repaired, not yet legal database is kept, so that a failed legalization can be read from it, and the
+# log counts the region's members that lie outside the region before each legalization.
+proc report_outside {block group} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set outside 0
+  foreach inst [$group getInsts] {
+    set bbox [$inst getBBox]
+    if {[$bbox xMin] < [$box xMin] || [$bbox xMax] > [$box xMax] || [$bbox yMin] < [$box yMin] || \
+        [$bbox yMax] > [$box yMax]} {
+      incr outside
+    }
+  }
+  utl::report "region members outside the region: $outside of [llength [$group getInsts]]"
+}
+write_db $build_dir/4_place_repaired.odb
+report_outside $block $group
 detailed_placement
 estimate_parasitics -placement
 repair_setup
 join_region $block $group
+report_outside $block $group
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 write_db $build_dir/4_place.odb
 
 # REPORTS
-# Timing is reported in the functional mode, with scan_en held low as the func SDC holds it.
+# Timing is reported in the functional mode, with scan_en held low as the func SDC holds it, and against the
+# specification's uncertainty.
+read_sdc $sdc_file
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set cell_area 0.0
