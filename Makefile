@@ -2,8 +2,10 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-NUM_THREADS ?= 8
+# One thread count for every stage, so that a run repeats exactly.
+NUM_THREADS := 8
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/gunwale_hsr.toml
 
@@ -38,9 +40,11 @@ early: $(BUILD)/4_place.odb
 check-floorplan: $(BUILD)/4_place.odb
 	openroad -no_init -exit -threads $(NUM_THREADS) scripts/check_floorplan.tcl
 
-# The README's picture, drawn without a display from the final database.
+# The README's picture, drawn from the outlines in the final database.
 picture: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/6_final.odb openroad -no_init -exit scripts/layout_picture.tcl
+	PICTURE_DB=$(BUILD)/6_final.odb PICTURE_GEOMETRY=$(BUILD)/picture_geometry.txt \
+	  openroad -no_init -exit -threads $(NUM_THREADS) scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture_geometry.txt doc/images/layout.png
 
 ci:
 	$(PYTHON) -m pytest -q model/test_model.py
