@@ -363,10 +363,53 @@ without PROT. It follows the AXI4-Lite handshake rules, and in addition:
      - 0
      - cycles a quad waited at the test input for a same-pixel hazard
 
-The counters count in the ``clk`` domain and wrap at 2^32. A read returns the
-value that the counter holds at the ``aclk`` edge that accepts the read
-address, so an event that updates a counter at that same edge shows in the next
-read. A tile start copies CONTROL, CLEAR_DEPTH and CLEAR_STENCIL when it is
+The counters count in the ``clk`` domain and wrap at 2^32. Every counter adds
+its event one cycle after the event reaches the register interface, as the
+specification gives (section Register interface). The events of TRIANGLES,
+TILES, BLOCKS_CULLED and QUADS_PASSED leave their own unit through a register,
+so these four counters take their event at the second ``clk`` edge after it,
+and the others at the first.
+
+.. list-table:: Counter latency
+   :header-rows: 1
+
+   * - counter
+     - edge of the event
+     - taken at
+   * - TRIANGLES, TILES
+     - transfer on the triangle port
+     - second ``clk`` edge after
+   * - BLOCKS_CULLED
+     - end of the group's coarse test, where the depth register file takes
+       the group's update
+     - second ``clk`` edge after
+   * - QUADS_TESTED
+     - quad accepted at the test input (E0 of the depth/stencil pipeline)
+     - first ``clk`` edge after
+   * - QUADS_PASSED
+     - quad takes its tag (E3)
+     - second ``clk`` edge after
+   * - QUADS_DROPPED
+     - quad read out of the queue with no lane left, where its history slot
+       is made invalid
+     - first ``clk`` edge after
+   * - KILLS_SENT
+     - transfer on the kill port (``kill_valid`` high at the edge)
+     - first ``clk`` edge after
+   * - KILLS_DROPPED
+     - a killer's victims reach the kill FIFO
+     - first ``clk`` edge after
+   * - HAZARD_CYCLES
+     - a quad is held at the test input by the same-pixel rule
+     - first ``clk`` edge after
+
+A read returns the value that the counter holds just before the ``aclk`` edge
+that accepts the read address. It shows every event that the counter took at
+an earlier ``clk`` edge and none that the counter takes at that edge or later.
+A triangle-port transfer at ``clk`` edge t therefore shows in TRIANGLES or
+TILES in a read accepted at edge t+3 or later and in no earlier read, and a
+kill-port transfer at edge t shows in KILLS_SENT from a read accepted at edge
+t+2. A tile start copies CONTROL, CLEAR_DEPTH and CLEAR_STENCIL when it is
 accepted, and the whole tile uses that copy.
 
 Where requests meet
@@ -388,6 +431,9 @@ resource, or states that their order is free and what stays fixed.
    * - two quads on one quad position, no pixel shared
      - No wait. Each writes only its pixels, and a pixel touched first in
        the tile is written as a whole word with the clear values filled in.
+       A first touch clears the fast-clear flags of its own pixels only, so
+       a quad on the other pixels, accepted at the next edge, still takes
+       the clear values.
    * - one queue slot
      - A slot (tag[5:0]) is reused only by the quad 64 tags later. The test
        input takes a quad only when the queue has room for it and for the
@@ -420,22 +466,49 @@ resource, or states that their order is free and what stays fixed.
      - In order. Quads of the earlier tile are tested and written against the
        earlier tile's state, and the depth stage applies the tile start only
        after their writes have landed. Quads after it see the fresh tile.
+   * - fast clear against the first touch of a pixel or block
+     - The tile start's fast clear comes first. The depth stage may apply it
+       at the edge where the earlier tile's last write to a pixel lands, and
+       a quad of the new tile on that pixel accepted at the next edge takes
+       the clear values. The coarse test in the cycle after the tile start
+       reads the cleared depth register file.
    * - tile end
      - The marker takes the next tag and leaves on the quad port after the
        tile's quads, in order. It is never dropped or killed, and
        QUADS_PASSED does not count it.
    * - AXI read against a counter update
-     - The read returns the value at its accepting ``aclk`` edge.
+     - The read returns the count from before its accepting ``aclk`` edge, so
+       an event that the counter takes at that edge shows in the next read.
+       The edge at which each counter takes its event is in the counter
+       latency table.
+   * - AXI read and write of one register at one edge
+     - The read returns the value before the write, and a read accepted at a
+       later edge returns the new value.
+   * - AXI write to a counter against its events
+     - The write is ignored, and every event is counted, including one that
+       reaches the counter in the cycle of the write.
    * - AXI write against a tile start
      - A tile start accepted at or before the write's accepting ``aclk`` edge
-       copies the old value, and one accepted later copies the new value. The
-       tile in progress does not change.
-   * - AXI read and write of one register at one edge
-     - The read returns the value before the write.
+       copies the old value. One accepted at a later ``clk`` edge, including
+       the edge between the accepting edge and the next ``aclk`` edge, copies
+       the new value.
+   * - AXI write against a tile end
+     - A tile end reads no register, so the two do not interact. The next
+       tile start copies the new value.
+   * - AXI write while a tile is open
+     - The tile keeps the copy that its tile start took, and the next tile
+       start copies the new value.
    * - COUNTER_CLEAR against counter events
-     - A read accepted after the write's response counts only events after the
-       clear. An event in the ``aclk`` cycle after the accepting edge may or may
-       not be counted.
+     - The counters are cleared at the two ``clk`` edges after the write's
+       accepting edge. An event that a counter takes at one of them or
+       earlier is lost, and one that it takes later is counted. TRIANGLES and
+       TILES therefore count the transfers from the ``clk`` edge after the
+       accepting edge on, and the counters that take an event at the first
+       edge count the events from the second ``clk`` edge after it on.
+   * - COUNTER_CLEAR against a counter read
+     - A read accepted at the clear's edge returns the count before the clear.
+       A read accepted at a later edge holds no event from before the clear's
+       accepting edge.
 
 Resets
 ------
@@ -469,8 +542,41 @@ samples it high. A pulse of the minimum length has acted before it ends.
      - As both rows above. When both rise together, the ``clk`` domain leaves
        reset before the ``aclk`` domain, and its copy holds the registers'
        reset values.
+   * - both from one edge, each at its minimum length
+     - With ``rst_n`` low for 4 ``clk`` cycles and ``aresetn`` for 4 ``aclk``
+       cycles, the ``clk`` domain leaves reset while the ``aclk`` domain is
+       still in reset. Depending on the ``aclk`` phase, its copy holds the old
+       or the reset values, so a triangle before the first tile start may use
+       either. A tile start accepted after the ``clk`` domain leaves reset
+       copies the reset values, because the ``aclk`` domain's reset has acted
+       by then.
    * - access in the first cycle after a reset
      - A transfer presented while its domain is in reset waits for its ready,
        which can rise in the first cycle after the reset ends. The transfer is
        then accepted normally. A triangle before any tile start is rasterized
        against the state as after a tile start.
+
+The configuration registers, COUNTER_CLEAR and the counter reads carry values
+between the two clocks. A reset in any cycle of such a transfer has the outcome
+below.
+
+.. list-table:: Resets during a transfer between the clocks
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``rst_n`` during a register write
+     - A write accepted before ``rst_n`` rises is in the copy that the reset
+       reloads.
+   * - ``aresetn`` during a register write
+     - The register holds its reset value afterwards, whether or not the write
+       was accepted.
+   * - ``rst_n`` during COUNTER_CLEAR
+     - Every counter reads 0 after the reset.
+   * - ``aresetn`` during COUNTER_CLEAR
+     - A clear accepted before the AXI readies fall clears the counters, even
+       when its response is not given. A clear not accepted changes nothing.
+   * - ``rst_n`` during a counter read
+     - The read is answered, with the count before the reset or with 0.
+   * - ``aresetn`` during a counter read
+     - The read may go unanswered. The counters keep their values.

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hsr_model import (  # noqa: E402
     ALWAYS, CMD_NONE, CMD_TILE_END, CMD_TILE_START, CMD_TRIANGLE, COUNTERS, DECR, DECR_WRAP, EQUAL,
     GEQUAL, GREATER, INCR, INCR_WRAP, INVERT, KEEP, LEQUAL, LESS, NEVER, NOTEQUAL, REG_CLEAR_DEPTH,
-    REG_CLEAR_STENCIL, REG_CONTROL, REG_COUNTER_CLEAR, REG_HAZARD_CYCLES, REG_ID, REG_STATUS, REPLACE,
-    ZERO,
+    REG_CLEAR_STENCIL, REG_CONTROL, REG_COUNTER_CLEAR, REG_HAZARD_CYCLES, REG_ID, REG_QUADS_TESTED, REG_STATUS,
+    REG_TILES, REG_TRIANGLES, REPLACE, ZERO,
     Descriptor, Model, to_unsigned,
 )
 
@@ -29,11 +29,22 @@ EVENT_READY_MODE = 7
 EVENT_READY_HOLD = 8
 EVENT_READ_RANGE = 9
 EVENT_REPEAT = 10
+EVENT_WRITE_MEET = 11
+EVENT_TRANSFER_READ = 12
+EVENT_SCRAMBLE = 13
+EVENT_READ_EITHER = 14
 EVENT_END = 15
+
+# PARTNERS OF A WRITE
+PARTNER_READ = 0
+PARTNER_TRANSFER = 1
+PARTNER_STREAM = 2
+OFFSET_TOGETHER = -128
 
 RESET_CYCLES = 4
 HAZARD_CHAIN = 21900
 FULL_MASK = 0xFFFFFFFF
+TRANSFER_COUNT_EDGES = 2  # TRIANGLES and TILES take a transfer at the second clk edge after it
 UNMAPPED = (0x018, 0x01C, 0x044, 0x048, 0x080, 0x100, 0x7FC, 0xFFC)
 
 
@@ -171,6 +182,10 @@ class Case:
         self._event(EVENT_WRITE, gap, (strobe << 64) | (to_unsigned(data, 32) << 32) | address)
         self.model.axi_write(address, data, strobe)
 
+    def write_unapplied(self, address, data, strobe=0xF, gap=0):
+        """A write that a reset may cut, left out of the model."""
+        self._event(EVENT_WRITE, gap, (strobe << 64) | (to_unsigned(data, 32) << 32) | address)
+
     def read(self, address, gap=0, mask=None):
         value, timing_mask = self.model.axi_read(address)
         if mask is None:
@@ -181,6 +196,58 @@ class Case:
     def read_range(self, address, least, greatest, gap=0):
         assert 0 <= least <= greatest < 1 << 32
         self._event(EVENT_READ_RANGE, gap, (greatest << 96) | (least << 32) | address)
+
+    def read_either(self, address, first, second, by_write=False, gap=0):
+        """A read that must return first or second; by_write picks first when the last write was accepted."""
+        self._event(EVENT_READ_EITHER, gap, (int(by_write) << 128) | (second << 96) | (first << 32) | address)
+
+    # requests that meet
+    def _meet(self, address, data, strobe, partner, offset=0, read_address=0, before=0, after=0, mask=0,
+              count=0, lead=0, command=0, gap=0):
+        payload = ((command << 402) | (lead << 208) | (count << 192) | (mask << 160) | (after << 128)
+                   | (before << 96) | (read_address << 80) | ((offset & 0xFF) << 72) | (partner << 68)
+                   | (strobe << 64) | (to_unsigned(data, 32) << 32) | address)
+        self._event(EVENT_WRITE_MEET, gap, payload)
+
+    def write_meet_read(self, address, data, offset, read_address=None, strobe=0xF):
+        """A write and a read accepted offset clk edges apart, or presented together."""
+        read_address = address if read_address is None else read_address
+        before, before_mask = self.model.axi_read(read_address)
+        self.model.axi_write(address, data, strobe)
+        after, after_mask = self.model.axi_read(read_address)
+        self._meet(address, data, strobe, PARTNER_READ, offset, read_address, before, after, before_mask & after_mask)
+
+    def write_meet_transfer(self, address, data, offset, command, strobe=0xF):
+        """A write and a triangle-port command accepted offset clk edges apart; the command goes first at 0."""
+        data_bits = self.last_transfer[1] if command == CMD_TRIANGLE else 0
+        if offset <= 0:
+            self.model.transfer(command, data_bits)
+            self.model.axi_write(address, data, strobe)
+        else:
+            self.model.axi_write(address, data, strobe)
+            self.model.transfer(command, data_bits)
+        self._meet(address, data, strobe, PARTNER_TRANSFER, offset, command=command)
+
+    def write_meet_stream(self, address, data, count, lead, read_address, strobe=0xF):
+        """The last transfer count times back to back, with the write after lead of them. The bench reads
+        read_address afterwards and checks it from the edges it saw. A COUNTER_CLEAR clears at the two clk
+        edges after its accepting edge, so it keeps the transfers that the counter takes from the third on."""
+        assert self.last_transfer is not None and lead < count <= 256
+        before, _ = self.model.axi_read(read_address)
+        self.model.axi_write(address, data, strobe)
+        for _ in range(count):
+            self.model.transfer(*self.last_transfer)
+        self._meet(address, data, strobe, PARTNER_STREAM, 3 - TRANSFER_COUNT_EDGES, read_address, before,
+                   count=count, lead=lead)
+
+    def transfer_read(self, address, offset):
+        """The last transfer again, and a read of TRIANGLES or TILES accepted offset clk edges later. The
+        read shows the transfer only when the counter took it at an earlier edge."""
+        assert address in (REG_TRIANGLES, REG_TILES) and 0 < offset < 256
+        before = self.model.counters[COUNTERS[address]]
+        self.model.transfer(*self.last_transfer)
+        value = self.model.counters[COUNTERS[address]] if offset > TRANSFER_COUNT_EDGES else before
+        self._event(EVENT_TRANSFER_READ, 0, (offset << 128) | (FULL_MASK << 96) | (value << 32) | address)
 
     def config(self, control=None, clear_depth=None, clear_stencil=None):
         if control is not None:
@@ -231,11 +298,16 @@ class Case:
         self._event(EVENT_AXI_RESET, 0, (delay << 16) | length)
         self.model.reset_axi()
 
-    def both_reset(self, delay, length=RESET_CYCLES):
-        self._event(EVENT_BOTH_RESET, 0, (delay << 16) | length)
+    def both_reset(self, delay, length=RESET_CYCLES, clk_length=0, phase=0):
+        """Both resets from one falling edge; clk_length gives rst_n its own length in clk cycles."""
+        self._event(EVENT_BOTH_RESET, 0, (phase << 48) | (clk_length << 32) | (delay << 16) | length)
         self.model.end_segment()
         self.model.reset_both()
         self.burst_start = 0
+
+    def scramble(self, cycles):
+        """Random traffic with unchecked outputs; a reset of both domains must follow."""
+        self._event(EVENT_SCRAMBLE, 0, cycles)
 
     # quad port
     def ready(self, probability, seed=0):
@@ -1169,6 +1241,194 @@ def case_random(case):
     case.wait_idle()
 
 
+def empty_triangle():
+    """A triangle whose box is empty, which counts in TRIANGLES and makes no block."""
+    return rectangle((1, 0, 0, 31))
+
+
+def case_concurrent(case):
+    case.ready(255)
+
+    # a read and a write of one register: read first, at the write's edge, one aclk edge later
+    for address, values in ((REG_CONTROL, (0x1, 0x2, 0x3)), (REG_CLEAR_DEPTH, (0x123456, 0xABCDEF, 0xFFFFFF)),
+                            (REG_CLEAR_STENCIL, (0x5A, 0xA5, 0x00))):
+        for offset, value in zip((OFFSET_TOGETHER, 0, 2), values):
+            case.write_meet_read(address, value, offset)
+
+    # a counter written, and COUNTER_CLEAR, at the edge of a read of that counter, and one aclk edge before it
+    case.tile_start()
+    case.tri(set_plane(rectangle((0, 15, 0, 15)), z24(0x800000)))
+    case.tile_end()
+    case.wait_idle()
+    case.write_meet_read(REG_TRIANGLES, 0, 0)
+    case.write_meet_read(REG_COUNTER_CLEAR, 1, 0, read_address=REG_QUADS_TESTED)
+    case.check_counters()
+    case.tile_start()
+    case.tri(set_plane(rectangle((0, 15, 0, 15)), z24(0x700000)))
+    case.tile_end()
+    case.wait_idle()
+    case.write_meet_read(REG_COUNTER_CLEAR, 1, 2, read_address=REG_QUADS_TESTED)
+    case.check_counters()
+
+    # a register write against a tile start one clk edge before, at and after the write's accepting edge
+    for offset in (-1, 0, 1):
+        case.config(control=0x3, clear_depth=0x400000)
+        case.write_meet_transfer(REG_CLEAR_DEPTH, 0x200000, offset, CMD_TILE_START)
+        case.tri(set_plane(rectangle((0, 15, 0, 7)), z24(0x300000)))
+        case.tile_end()
+        case.wait_idle()
+    for offset in (-1, 0, 1):
+        case.config(control=0x1, clear_depth=0xFFFFFF)
+        case.write_meet_transfer(REG_CONTROL, 0x2, offset, CMD_TILE_START)
+        case.tri(set_plane(rectangle((16, 23, 0, 7)), z24(0x600000)))
+        case.tri(set_plane(rectangle((16, 23, 0, 7)), z24(0x500000)))
+        case.tile_end()
+        case.wait_idle()
+
+    # a register write against a tile end, in an open tile, then a tile start that copies the new value
+    for offset in (-1, 0, 1):
+        case.config(control=0x3, clear_depth=0x400000)
+        case.tile_start()
+        case.tri(set_plane(rectangle((0, 7, 8, 15)), z24(0x300000)))
+        case.wait_idle(check=False)
+        case.write_meet_transfer(REG_CLEAR_DEPTH, 0x200000, offset, CMD_TILE_END)
+        case.tile_start()
+        case.tri(set_plane(rectangle((0, 7, 8, 15)), z24(0x300000)))
+        case.tile_end()
+        case.wait_idle()
+
+    # COUNTER_CLEAR, and a write to a counter, among transfers that count every cycle
+    case.tile_start()
+    case.tri(empty_triangle())
+    case.write_meet_stream(REG_COUNTER_CLEAR, 1, 24, 6, REG_TRIANGLES)
+    case.clear_counters()
+    case.write_meet_stream(REG_TRIANGLES, 0, 24, 6, REG_TRIANGLES)
+    case.tile_start()
+    case.write_meet_stream(REG_COUNTER_CLEAR, 1, 24, 6, REG_TILES)
+    case.clear_counters()
+    case.write_meet_stream(REG_TILES, 0, 24, 6, REG_TILES)
+    case.tile_end()
+    case.wait_idle(check=False)
+    case.clear_counters()
+    case.check_counters()
+
+    # A tile that writes near depth over the group, then with no tile end a tile whose first quads
+    # touch the same pixels: the tile start's fast clear and depth-register-file clear must come
+    # first. The tile start is applied at the edge where the last near write lands, the next quad is
+    # accepted one edge later, four one-pixel quads of one quad position follow each other, and the
+    # coarse test in the cycle after the clear reads the cleared entries.
+    case.config(control=0x3, clear_depth=0xFFFFFF, clear_stencil=0x00)
+    case.tile_start()
+    case.tri(set_plane(rectangle((0, 7, 0, 7), opaque=0), z24(0x100000)))
+    case.tile_start()
+    for pixel in range(4):
+        case.tri(single_pixel(pixel & 1, pixel >> 1, 0x800000, opaque=0))
+    case.tri(set_plane(rectangle((4, 7, 0, 3), opaque=0), z24(0x800000)))
+    case.tri(set_plane(rectangle((0, 7, 4, 7), opaque=0), z24(0x800000)))
+    case.tile_end()
+    case.wait_idle()
+
+    # TRIANGLES and TILES read one to four clk edges after a transfer, on both sides of the edge that takes it
+    case.tile_start()
+    case.tri(empty_triangle())
+    case.wait_idle(check=False)
+    for offset in (1, 2, 3, 4):
+        case.transfer_read(REG_TRIANGLES, offset)
+    case.tile_start()
+    for offset in (1, 2, 3, 4):
+        case.transfer_read(REG_TILES, offset)
+    case.tile_end()
+    case.wait_idle()
+
+
+def case_reset_min(case):
+    rng = case.rng
+
+    # from a random state, both at their minimum lengths, an aclk edge first and then a clk edge
+    # first; a tile start while aresetn is still low, then a read as the aclk domain leaves reset
+    for phase in (1, 2):
+        case.scramble(300)
+        case.both_reset(delay=300, clk_length=RESET_CYCLES, phase=phase)
+        case.ready(255)
+        case.tile_start()
+        case.read(REG_CLEAR_DEPTH)
+        case.check_registers()
+        traffic(case, 3)
+        case.tile_end()
+        case.wait_idle()
+
+    # both at their minimum lengths in mid-traffic, a triangle first after them
+    for phase in (1, 2):
+        case.tile_start()
+        traffic(case, 3)
+        case.both_reset(delay=20, clk_length=RESET_CYCLES, phase=phase)
+        case.tri(set_plane(rectangle((0, 31, 0, 15)), z24(0x800000)))
+        case.read(REG_CONTROL)
+        case.tile_end()
+        case.wait_idle()
+
+    # rst_n in each cycle of a register write, which the reloaded copy must hold. HiZ culling is
+    # off, so that the depth stage's copy alone decides whether the triangle passes.
+    case.write(REG_CONTROL, 0x2)
+    for delay in range(6):
+        depth = 0x900000 if delay % 2 else 0x700000
+        case.write(REG_CLEAR_DEPTH, depth)
+        case.clk_reset(delay=delay)
+        case.tri(set_plane(rectangle((0, 15, 0, 7)), z24(0x800000)))
+        case.tile_end()
+        case.wait_idle()
+
+    # rst_n in each cycle of a counter clear
+    for delay in range(6):
+        case.tile_start()
+        traffic(case, 2)
+        case.tile_end()
+        case.wait_idle()
+        case.clear_counters()
+        case.clk_reset(delay=delay)
+        case.check_counters()
+
+    # aresetn in each cycle of a counter clear, which acts if it was accepted
+    for delay in range(6):
+        case.tile_start()
+        traffic(case, 2)
+        case.tile_end()
+        case.wait_idle()
+        triangles = case.model.counters["triangles"]
+        tested = case.model.counters["quads_tested"]
+        case.write_unapplied(REG_COUNTER_CLEAR, 1)
+        case.axi_reset(delay=delay)
+        case.read_either(REG_TRIANGLES, 0, triangles, by_write=True)
+        case.read_either(REG_QUADS_TESTED, 0, tested, by_write=True)
+        case.clear_counters()
+        case.check_registers()
+
+    # rst_n and aresetn in each cycle of a counter read
+    for delay in range(6):
+        case.tile_start()
+        traffic(case, 2)
+        case.tile_end()
+        case.wait_idle()
+        triangles = case.model.counters["triangles"]
+        case.read_either(REG_TRIANGLES, triangles, 0)
+        case.clk_reset(delay=delay)
+        case.check_counters()
+        case.tile_start()
+        traffic(case, 2)
+        case.tile_end()
+        case.wait_idle()
+        case.read(REG_TRIANGLES)
+        case.axi_reset(delay=delay)
+        case.check_counters()
+
+    # full checked segment
+    case.ready(rng.randrange(64, 256), seed=rng.randrange(256))
+    case.tile_start()
+    traffic(case, 5)
+    case.tile_end()
+    case.wait_idle()
+
+
 CASES = [
     ("workload", case_workload, 101),
     ("registers", case_registers, 108),
@@ -1182,6 +1442,8 @@ CASES = [
     ("reset_axi", case_reset_axi, 110),
     ("reset_both", case_reset_both, 111),
     ("random", case_random, 112),
+    ("concurrent", case_concurrent, 113),
+    ("reset_min", case_reset_min, 114),
 ]
 
 

@@ -21,7 +21,17 @@ module gunwale_hsr_tb;
   localparam logic [3:0] EVENT_READY_HOLD = 4'd8;
   localparam logic [3:0] EVENT_READ_RANGE = 4'd9;
   localparam logic [3:0] EVENT_REPEAT = 4'd10;
+  localparam logic [3:0] EVENT_WRITE_MEET = 4'd11;
+  localparam logic [3:0] EVENT_TRANSFER_READ = 4'd12;
+  localparam logic [3:0] EVENT_SCRAMBLE = 4'd13;
+  localparam logic [3:0] EVENT_READ_EITHER = 4'd14;
   localparam logic [3:0] EVENT_END = 4'd15;
+
+  // PARTNERS OF A WRITE
+  localparam logic [3:0] PARTNER_READ = 4'd0;
+  localparam logic [3:0] PARTNER_TRANSFER = 4'd1;
+  localparam logic [3:0] PARTNER_STREAM = 4'd2;
+  localparam int OFFSET_TOGETHER = -128;
 
   // COMMANDS
   localparam logic [1:0] CMD_TRIANGLE = 2'd0;
@@ -38,6 +48,7 @@ module gunwale_hsr_tb;
   localparam logic [11:0] REG_QUADS_DROPPED = 12'h034;
   localparam logic [11:0] REG_KILLS_SENT = 12'h038;
   localparam logic [11:0] REG_KILLS_DROPPED = 12'h03C;
+  localparam logic [11:0] REG_SCRAMBLE [8] = '{12'h004, 12'h008, 12'h00C, 12'h014, 12'h020, 12'h02C, 12'h040, 12'h018};
 
   // DUT PORTS
   logic clk;
@@ -157,6 +168,7 @@ module gunwale_hsr_tb;
 
   // CASE FILES
   string test_name = "";
+  string case_names [$];
   string case_folder = "";
   int unsigned seed = 1;
   longint unsigned cycle_limit = CYCLE_LIMIT;
@@ -363,6 +375,7 @@ module gunwale_hsr_tb;
   int kills_checked = 0;
   bit counters_cleared = 1'b0;
   bit axi_reset_in_segment = 1'b0;
+  bit unchecked = 1'b0;                 // outputs of a scramble, until its clk-domain reset ends
 
   // BURST TIMING
   // A wait for idle can carry a cycle limit. It bounds the clk cycles from the first triangle-port
@@ -384,6 +397,7 @@ module gunwale_hsr_tb;
     axi_reset_in_segment = 1'b0;
     burst_first_transfer = -1;
     burst_last_output = -1;
+    unchecked = 1'b0;
   endfunction
 
   // QUAD PORT CHECK
@@ -511,6 +525,15 @@ module gunwale_hsr_tb;
   string waiting_for = "reset";
   bit started = 1'b0;
 
+  // ACCEPTING EDGES
+  // An edge is numbered by the value of cycle at the tick before it, which is also its value at
+  // the falling edge before it, so a request presented at a falling edge with cycle == n and
+  // accepted at once has edge n.
+  longint transfer_edge = -1;
+  longint write_edge = -1;
+  longint read_edge = -1;
+  bit write_accepted = 1'b0;
+
   // QUAD READY
   // quad_ready draws from $urandom, reseeded in this process from +seed and the mode event's seed.
   int unsigned ready_probability = 255;
@@ -551,6 +574,8 @@ module gunwale_hsr_tb;
     end
     if (epoch != clk_reset_epoch)
       transfers_cut++;
+    else
+      transfer_edge = longint'(cycle);
     @(negedge clk);
     if (epoch == clk_reset_epoch) begin
       tri_valid = 1'b0;
@@ -567,6 +592,7 @@ module gunwale_hsr_tb;
     bit address_done;
     bit data_done;
     aborted = 1'b1;
+    write_accepted = 1'b0;
     if (epoch != axi_reset_epoch)
       return;
     address_done = 1'b0;
@@ -581,6 +607,10 @@ module gunwale_hsr_tb;
       @(axi_tick);
       if (epoch != axi_reset_epoch)
         return;
+      if (s_axi_awready && !address_done) begin
+        write_edge = longint'(cycle);
+        write_accepted = 1'b1;
+      end
       address_done |= s_axi_awready;
       data_done |= s_axi_wready;
       @(negedge clk);
@@ -615,8 +645,10 @@ module gunwale_hsr_tb;
       @(axi_tick);
       if (epoch != axi_reset_epoch)
         return;
-      if (s_axi_arready)
+      if (s_axi_arready) begin
+        read_edge = longint'(cycle);
         break;
+      end
     end
     @(negedge clk);
     if (epoch != axi_reset_epoch)
@@ -672,11 +704,18 @@ module gunwale_hsr_tb;
   // RESETS
   // A clk-domain reset ends the segment, so the checker moves on when rst_n rises again: old
   // quads may still leave the design while its synchronizer catches up.
-  task automatic apply_reset(input logic [3:0] kind, input int length);
+  task automatic apply_reset(input logic [3:0] kind, input int length, input int clk_length);
     bit clk_domain;
     bit axi_domain;
+    int clk_cycles;
+    int axi_cycles;
+    int last;
     clk_domain = kind == EVENT_CLK_RESET || kind == EVENT_BOTH_RESET;
     axi_domain = kind == EVENT_AXI_RESET || kind == EVENT_BOTH_RESET;
+    clk_cycles = 0;
+    if (clk_domain)
+      clk_cycles = kind == EVENT_CLK_RESET ? length : (clk_length != 0 ? clk_length : 2 * length);
+    axi_cycles = axi_domain ? 2 * length : 0;
     waiting_for = "reset";
     if (clk_domain) begin
       rst_n = 1'b0;
@@ -693,14 +732,34 @@ module gunwale_hsr_tb;
       axi_reset_epoch++;
       axi_reset_in_segment = 1'b1;
     end
-    repeat (kind == EVENT_CLK_RESET ? length : 2 * length)
+    last = clk_cycles > axi_cycles ? clk_cycles : axi_cycles;
+    for (int step = 1; step <= last; step++) begin
       @(negedge clk);
-    if (clk_domain) begin
-      rst_n = 1'b1;
-      start_segment(segment + 1);
+      if (clk_domain && step == clk_cycles) begin
+        rst_n = 1'b1;
+        start_segment(segment + 1);
+      end
+      if (axi_domain && step == axi_cycles)
+        aresetn = 1'b1;
+
+      // The next event starts as the first domain leaves reset, and the other is released beside it.
+      if (step < last && (step == clk_cycles || step == axi_cycles)) begin
+        automatic int remaining = last - step;
+        automatic bit clk_later = clk_cycles == last;
+        fork
+          begin
+            repeat (remaining)
+              @(negedge clk);
+            if (clk_later) begin
+              rst_n = 1'b1;
+              start_segment(segment + 1);
+            end else
+              aresetn = 1'b1;
+          end
+        join_none
+        return;
+      end
     end
-    if (axi_domain)
-      aresetn = 1'b1;
   endtask
 
   // BURST CHECK
@@ -720,6 +779,198 @@ module gunwale_hsr_tb;
   // EVENTS
   bit event_done = 1'b1;
   logic [415:0] last_transfer = '0;
+
+  // WRITE AND A SECOND REQUEST
+  // The write's accepting edge is known from the first falling edge at which its ready is high,
+  // and the partner is presented so that it is accepted exactly offset clk edges from it.
+  logic [31:0] partner_data = '0;
+  longint partner_edge = -1;
+
+  task automatic place_partner(input logic [415:0] word, input int clk_epoch, input int axi_epoch);
+    int offset;
+    longint accept;
+    longint target;
+    bit aborted;
+    offset = int'($signed(word[79:72]));
+    partner_edge = -1;
+    if (word[71:68] == PARTNER_READ && offset == OFFSET_TOGETHER) begin
+      axi_read(word[91:80], axi_epoch, partner_data, aborted);
+      if (!aborted)
+        partner_edge = read_edge;
+      return;
+    end
+
+    while (!s_axi_awready && axi_epoch == axi_reset_epoch && !failed)
+      @(negedge clk);
+    if (axi_epoch != axi_reset_epoch || failed)
+      return;
+    accept = aclk ? longint'(cycle) + 1 : longint'(cycle);
+    target = accept + longint'(offset);
+    if (target < longint'(cycle)) begin
+      fail($sformatf("event %0d: the write is accepted at edge %0d, too late to place its partner %0d edges from it", event_number,
+                     accept, offset));
+      return;
+    end
+    while (longint'(cycle) < target)
+      @(negedge clk);
+
+    if (word[71:68] == PARTNER_READ) begin
+      if (aclk)
+        fail($sformatf("event %0d: a read %0d clk edges from the write falls on no aclk edge", event_number, offset));
+      axi_read(word[91:80], axi_epoch, partner_data, aborted);
+      if (!aborted)
+        partner_edge = read_edge;
+    end else begin
+      send_transfer(word[403:402], last_transfer[399:0], clk_epoch);
+      if (clk_epoch == clk_reset_epoch)
+        partner_edge = transfer_edge;
+    end
+    if (partner_edge != target && !failed)
+      fail($sformatf("event %0d: expected the partner accepted at edge %0d, %0d from the write, seen edge %0d", event_number, target,
+                     offset, partner_edge));
+  endtask
+
+  task automatic write_meet(input logic [415:0] word, input int clk_epoch, input int axi_epoch);
+    bit aborted;
+    bit clears;
+    int count;
+    int sent;
+    int kept;
+    longint stream_edge [0:255];
+    logic [31:0] expected;
+    logic [31:0] value;
+
+    clears = word[11:0] == REG_COUNTER_CLEAR && word[64] && word[32];
+    counters_cleared |= clears;
+    if (word[71:68] != PARTNER_STREAM) begin
+      fork
+        axi_write(word[11:0], word[63:32], word[67:64], axi_epoch, aborted);
+        place_partner(word, clk_epoch, axi_epoch);
+      join
+      if (aborted || partner_edge < 0 || failed)
+        return;
+      if (word[71:68] == PARTNER_READ) begin
+        expected = partner_edge <= write_edge ? word[127:96] : word[159:128];
+        $display("bench: event %0d read 0x%03x at edge %0d, write 0x%03x at edge %0d, seen 0x%08x", event_number, word[91:80],
+                 partner_edge, word[11:0], write_edge, partner_data);
+        if (((partner_data ^ expected) & word[191:160]) != 32'd0)
+          fail($sformatf("register 0x%03x (event %0d): read at edge %0d, write at edge %0d, expected 0x%08x under mask 0x%08x, seen 0x%08x",
+                         word[91:80], event_number, partner_edge, write_edge, expected, word[191:160], partner_data));
+      end
+      return;
+    end
+
+    // the last transfer back to back, with the write raised after the first lead of them
+    count = int'(word[207:192]);
+    sent = 0;
+    fork
+      for (int index = 0; index < count && index < 256 && clk_epoch == clk_reset_epoch && !failed; index++) begin
+        send_transfer(last_transfer[403:402], last_transfer[399:0], clk_epoch);
+        stream_edge[index] = transfer_edge;
+        sent++;
+      end
+      begin
+        wait (sent >= int'(word[223:208]) || failed);
+        axi_write(word[11:0], word[63:32], word[67:64], axi_epoch, aborted);
+      end
+    join
+    if (aborted || failed || sent != count)
+      return;
+
+    // A clear keeps the transfers from offset clk edges after its accepting edge on.
+    kept = 0;
+    for (int index = 0; index < count; index++)
+      kept += int'(stream_edge[index] >= write_edge + longint'($signed(word[79:72])));
+    for (longint edge_number = write_edge - 2; edge_number <= write_edge + 1; edge_number++) begin
+      bit found;
+      found = 1'b0;
+      for (int index = 0; index < count; index++)
+        found |= stream_edge[index] == edge_number;
+      if (!found)
+        fail($sformatf("event %0d: expected a transfer at every edge from %0d to %0d around the write, none at %0d", event_number,
+                       write_edge - 2, write_edge + 1, edge_number));
+    end
+    repeat (16)
+      @(negedge clk);
+    read_register(word[91:80], value, aborted);
+    $display("bench: event %0d write 0x%03x at edge %0d among %0d transfers from edge %0d to %0d, 0x%03x reads %0d", event_number,
+             word[11:0], write_edge, count, stream_edge[0], stream_edge[count-1], word[91:80], value);
+    if (clears) begin
+      if (value != 32'(kept))
+        fail($sformatf("register 0x%03x (event %0d): expected %0d transfers counted after the clear at edge %0d, seen %0d",
+                       word[91:80], event_number, kept, write_edge, value));
+    end else begin
+      expected = word[127:96] + 32'(count);
+      if (value != expected)
+        fail($sformatf("register 0x%03x (event %0d): expected %0d, the write ignored and every transfer counted, seen %0d",
+                       word[91:80], event_number, expected, value));
+    end
+  endtask
+
+  // TRANSFER AND A READ
+  task automatic transfer_read(input logic [415:0] word, input int clk_epoch, input int axi_epoch);
+    longint target;
+    logic [31:0] data;
+    bit aborted;
+    // An odd offset puts the transfer between two aclk edges, so that the read still meets an aclk edge.
+    while (aclk != word[128])
+      @(negedge clk);
+    send_transfer(last_transfer[403:402], last_transfer[399:0], clk_epoch);
+    if (clk_epoch != clk_reset_epoch || failed)
+      return;
+    target = transfer_edge + longint'(word[135:128]);
+    while (longint'(cycle) < target)
+      @(negedge clk);
+    if (aclk || longint'(cycle) != target) begin
+      fail($sformatf("event %0d: a read %0d clk edges after the transfer at edge %0d falls on no aclk edge", event_number, word[135:128],
+                     transfer_edge));
+      return;
+    end
+    axi_read(word[11:0], axi_epoch, data, aborted);
+    if (aborted)
+      return;
+    $display("bench: event %0d transfer at edge %0d, read 0x%03x at edge %0d, seen 0x%08x", event_number, transfer_edge, word[11:0],
+             read_edge, data);
+    if (read_edge != target)
+      fail($sformatf("event %0d: expected the read accepted at edge %0d, seen edge %0d", event_number, target, read_edge));
+    else if (((data ^ word[63:32]) & word[127:96]) != 32'd0)
+      fail($sformatf("register 0x%03x (event %0d): read %0d clk edges after a transfer, expected 0x%08x under mask 0x%08x, seen 0x%08x",
+                     word[11:0], event_number, word[135:128], word[63:32], word[127:96], data));
+  endtask
+
+  // SCRAMBLE
+  // Random legal traffic at every port, with the outputs unchecked, leaves the design in a random
+  // state for the reset event that must follow.
+  function automatic logic [399:0] random_data();
+    logic [399:0] data;
+    for (int word_index = 0; word_index < 13; word_index++)
+      data[32*word_index +: 32] = $urandom;
+    return data;
+  endfunction
+
+  task automatic scramble(input int cycles, input int clk_epoch, input int axi_epoch);
+    longint finish;
+    finish = longint'(cycle) + longint'(cycles);
+    unchecked = 1'b1;
+    ready_probability = 128;
+    fork
+      while (longint'(cycle) < finish && clk_epoch == clk_reset_epoch && !failed) begin
+        repeat ($urandom % 3)
+          @(negedge clk);
+        send_transfer(2'($urandom), random_data(), clk_epoch);
+      end
+      begin
+        logic [31:0] data;
+        bit aborted;
+        while (longint'(cycle) < finish && axi_epoch == axi_reset_epoch && !failed) begin
+          if ($urandom % 2)
+            axi_write(REG_SCRAMBLE[$urandom % 8], $urandom, 4'($urandom), axi_epoch, aborted);
+          else
+            axi_read(REG_SCRAMBLE[$urandom % 8], axi_epoch, data, aborted);
+        end
+      end
+    join_none
+  endtask
 
   task automatic run_event(input logic [415:0] word, input int clk_epoch, input int axi_epoch);
     logic [31:0] data;
@@ -768,6 +1019,29 @@ module gunwale_hsr_tb;
       end
       EVENT_READY_HOLD:
         ready_hold = int'(word[15:0]);
+      EVENT_WRITE_MEET:
+        write_meet(word, clk_epoch, axi_epoch);
+      EVENT_TRANSFER_READ:
+        transfer_read(word, clk_epoch, axi_epoch);
+      EVENT_SCRAMBLE:
+        scramble(int'(word[15:0]), clk_epoch, axi_epoch);
+      EVENT_READ_EITHER: begin
+        waiting_for = $sformatf("AXI read 0x%03x", word[11:0]);
+        axi_read(word[11:0], axi_epoch, data, aborted);
+        accesses_cut += int'(aborted);
+        if (!aborted && word[128]) begin
+          $display("bench: event %0d read 0x%03x after a write %0s, seen 0x%08x", event_number, word[11:0],
+                   write_accepted ? "accepted" : "cut by a reset", data);
+          if (write_accepted && data != word[63:32])
+            fail($sformatf("register 0x%03x (event %0d): expected 0x%08x after an accepted write, seen 0x%08x", word[11:0], event_number,
+                           word[63:32], data));
+          if (!write_accepted && data != word[127:96])
+            fail($sformatf("register 0x%03x (event %0d): expected 0x%08x after a write that a reset cut, seen 0x%08x", word[11:0],
+                           event_number, word[127:96], data));
+        end else if (!aborted && data != word[63:32] && data != word[127:96])
+          fail($sformatf("register 0x%03x (event %0d): expected 0x%08x or 0x%08x, seen 0x%08x", word[11:0], event_number, word[63:32],
+                         word[127:96], data));
+      end
       default:
         fail($sformatf("case stim.hex event %0d has unknown kind %0d", event_number, word[415:412]));
     endcase
@@ -812,98 +1086,132 @@ module gunwale_hsr_tb;
       fail("no +test=NAME given");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", cycle_limit));
-    case_folder = {"tests/cases/", test_name, "/"};
     ready_seed = {seed[23:0], 8'd0};
     ready_reseed = 1'b1;
-    load_case();
-    start_segment(0);
 
-    // initial reset of both domains, eight aclk cycles
-    repeat (16)
-      @(negedge clk);
-    rst_n = 1'b1;
-    aresetn = 1'b1;
-    started = 1'b1;
-    issue_cycle = cycle;
-    last_progress = cycle;
+    // A run replays its own case, then the cases that follow it here, each from both resets.
+    case_names.push_back(test_name);
+    if (test_name == "registers")
+      case_names.push_back("concurrent");
+    if (test_name == "reset_both")
+      case_names.push_back("reset_min");
 
-    for (event_number = 1; event_number <= stim_count && !failed; event_number++) begin
-      word = stim[event_number];
-      kind = word[415:412];
-      if (kind == EVENT_END)
+    foreach (case_names[case_index]) begin
+      if (failed)
         break;
-      if (kind == EVENT_CLK_RESET || kind == EVENT_AXI_RESET || kind == EVENT_BOTH_RESET) begin
-        waiting_for = "reset start";
-        while (cycle < issue_cycle + longint'(word[31:16]))
-          @(negedge clk);
-        issue_cycle = cycle;
-        apply_reset(kind, int'(word[15:0]));
-        last_progress = cycle;
-      end else begin
-        wait (event_done);
-        repeat (int'(word[411:404]))
-          @(negedge clk);
-        issue_cycle = cycle;
-        event_done = 1'b0;
-        // The next event is a reset timed from this one's issue, so this one runs beside it.
-        if (event_number < stim_count && stim[event_number + 1][415:412] inside {EVENT_CLK_RESET, EVENT_AXI_RESET, EVENT_BOTH_RESET})
-          begin
-            automatic logic [415:0] copy = word;
-            automatic int epoch = clk_reset_epoch;
-            automatic int axi_epoch = axi_reset_epoch;
-            fork
-              run_event(copy, epoch, axi_epoch);
-            join_none
-          end
-        else
-          run_event(word, clk_reset_epoch, axi_reset_epoch);
+      case_folder = {"tests/cases/", case_names[case_index], "/"};
+      load_case();
+      if (failed)
+        break;
+      start_segment(0);
+      event_number = 0;
+      event_done = 1'b1;
+      if (case_index > 0) begin
+        waiting_for = "reset between cases";
+        rst_n = 1'b0;
+        aresetn = 1'b0;
+        tri_valid = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        clk_reset_epoch++;
+        axi_reset_epoch++;
       end
-    end
-    wait (event_done);
 
-    // final drain and checks
+      // initial reset of both domains, eight aclk cycles
+      repeat (16)
+        @(negedge clk);
+      rst_n = 1'b1;
+      aresetn = 1'b1;
+      started = 1'b1;
+      issue_cycle = cycle;
+      last_progress = cycle;
+
+      for (event_number = 1; event_number <= stim_count && !failed; event_number++) begin
+        word = stim[event_number];
+        kind = word[415:412];
+        if (kind == EVENT_END)
+          break;
+        if (kind == EVENT_CLK_RESET || kind == EVENT_AXI_RESET || kind == EVENT_BOTH_RESET) begin
+          waiting_for = "reset start";
+          while (cycle < issue_cycle + longint'(word[31:16]))
+            @(negedge clk);
+          // phase 1 puts an aclk edge first in the pulse, phase 2 a clk edge alone
+          while ((word[49:48] == 2'd1 && aclk) || (word[49:48] == 2'd2 && !aclk))
+            @(negedge clk);
+          issue_cycle = cycle;
+          apply_reset(kind, int'(word[15:0]), int'(word[47:32]));
+          last_progress = cycle;
+        end else begin
+          wait (event_done);
+          repeat (int'(word[411:404]))
+            @(negedge clk);
+          issue_cycle = cycle;
+          event_done = 1'b0;
+          // The next event is a reset timed from this one's issue, so this one runs beside it.
+          if (event_number < stim_count && stim[event_number + 1][415:412] inside {EVENT_CLK_RESET, EVENT_AXI_RESET, EVENT_BOTH_RESET})
+            begin
+              automatic logic [415:0] copy = word;
+              automatic int epoch = clk_reset_epoch;
+              automatic int axi_epoch = axi_reset_epoch;
+              fork
+                run_event(copy, epoch, axi_epoch);
+              join_none
+            end
+          else
+            run_event(word, clk_reset_epoch, axi_reset_epoch);
+        end
+      end
+      wait (event_done);
+
+      // final drain and checks
+      if (!failed)
+        wait_idle(clk_reset_epoch);
+      waiting_for = "final register reads";
+      read_register(REG_QUADS_TESTED, tested, aborted);
+      check_segment_end();
+      if (!counters_cleared && !axi_reset_in_segment && !failed) begin
+        read_register(REG_KILLS_DROPPED, value, aborted);
+        if (value != 32'(missing_kills))
+          fail($sformatf("KILLS_DROPPED: expected %0d kills missing at the ports, seen %0d", missing_kills, value));
+        read_register(REG_KILLS_SENT, value, aborted);
+        if (value != 32'(kills_seen))
+          fail($sformatf("KILLS_SENT: expected %0d kill-port transfers, seen %0d", kills_seen, value));
+        read_register(REG_QUADS_PASSED, value, aborted);
+        if (value != 32'(quads_passed))
+          fail($sformatf("QUADS_PASSED: expected %0d, seen %0d", quads_passed, value));
+        read_register(REG_QUADS_DROPPED, value, aborted);
+        if (value != 32'(quads_dropped))
+          fail($sformatf("QUADS_DROPPED: expected %0d, seen %0d", quads_dropped, value));
+        read_register(REG_TRIANGLES, value, aborted);
+        if (value != 32'(triangles_accepted))
+          fail($sformatf("TRIANGLES: expected %0d, seen %0d", triangles_accepted, value));
+        read_register(REG_TILES, value, aborted);
+        if (value != 32'(tiles_accepted))
+          fail($sformatf("TILES: expected %0d, seen %0d", tiles_accepted, value));
+      end
+
+      if (!failed && test_name == "workload") begin
+        if (first_transfer_cycle < 0 || last_output_cycle < first_transfer_cycle)
+          fail("workload: no triangle-port transfer or no output to measure");
+        else begin
+          cycles = last_output_cycle - first_transfer_cycle + 1;
+          $display("FIGURE quad_rate_permille %0d", (1000 * longint'(tested)) / cycles);
+          $display("FIGURE cycles %0d", cycles);
+          $display("FIGURE workload_start_ns %0d", longint'(first_transfer_time / 1.0ns));
+          $display("FIGURE workload_end_ns %0d", longint'(last_output_time / 1.0ns) + 1);
+        end
+      end
+      if (!failed)
+        $display("bench: case %s, %0d events, %0d segments, %0d of %0d expected quads seen, %0d kills seen, %0d transfers and %0d accesses cut by resets, %0d clk cycles",
+                 case_names[case_index], stim_count, segment_count, quads_checked, quad_total, kills_checked, transfers_cut, accesses_cut,
+                 cycle);
+      quads_checked = 0;
+      kills_checked = 0;
+    end
+
     if (!failed)
-      wait_idle(clk_reset_epoch);
-    waiting_for = "final register reads";
-    read_register(REG_QUADS_TESTED, tested, aborted);
-    check_segment_end();
-    if (!counters_cleared && !axi_reset_in_segment && !failed) begin
-      read_register(REG_KILLS_DROPPED, value, aborted);
-      if (value != 32'(missing_kills))
-        fail($sformatf("KILLS_DROPPED: expected %0d kills missing at the ports, seen %0d", missing_kills, value));
-      read_register(REG_KILLS_SENT, value, aborted);
-      if (value != 32'(kills_seen))
-        fail($sformatf("KILLS_SENT: expected %0d kill-port transfers, seen %0d", kills_seen, value));
-      read_register(REG_QUADS_PASSED, value, aborted);
-      if (value != 32'(quads_passed))
-        fail($sformatf("QUADS_PASSED: expected %0d, seen %0d", quads_passed, value));
-      read_register(REG_QUADS_DROPPED, value, aborted);
-      if (value != 32'(quads_dropped))
-        fail($sformatf("QUADS_DROPPED: expected %0d, seen %0d", quads_dropped, value));
-      read_register(REG_TRIANGLES, value, aborted);
-      if (value != 32'(triangles_accepted))
-        fail($sformatf("TRIANGLES: expected %0d, seen %0d", triangles_accepted, value));
-      read_register(REG_TILES, value, aborted);
-      if (value != 32'(tiles_accepted))
-        fail($sformatf("TILES: expected %0d, seen %0d", tiles_accepted, value));
-    end
-
-    if (!failed && test_name == "workload") begin
-      if (first_transfer_cycle < 0 || last_output_cycle < first_transfer_cycle)
-        fail("workload: no triangle-port transfer or no output to measure");
-      else begin
-        cycles = last_output_cycle - first_transfer_cycle + 1;
-        $display("FIGURE quad_rate_permille %0d", (1000 * longint'(tested)) / cycles);
-        $display("FIGURE cycles %0d", cycles);
-        $display("FIGURE workload_start_ns %0d", longint'(first_transfer_time / 1.0ns));
-        $display("FIGURE workload_end_ns %0d", longint'(last_output_time / 1.0ns) + 1);
-      end
-    end
-    if (!failed) begin
-      $display("bench: %0d events, %0d segments, %0d of %0d expected quads seen, %0d kills seen, %0d transfers and %0d accesses cut by resets, %0d clk cycles",
-               stim_count, segment_count, quads_checked, quad_total, kills_checked, transfers_cut, accesses_cut, cycle);
       $display("BENCH PASS");
-    end
     $finish;
   end
 
@@ -961,7 +1269,8 @@ module gunwale_hsr_tb;
       last_output_cycle = longint'(cycle);
       last_output_time = $realtime;
       burst_last_output = longint'(cycle);
-      check_quad(quad_data);
+      if (!unchecked)
+        check_quad(quad_data);
     end
 
     if (kill_valid && started) begin
@@ -969,7 +1278,8 @@ module gunwale_hsr_tb;
       last_output_cycle = longint'(cycle);
       last_output_time = $realtime;
       kill_quiet = 0;
-      check_kill(kill_tag, kill_lanes);
+      if (!unchecked)
+        check_kill(kill_tag, kill_lanes);
     end else
       kill_quiet++;
 
@@ -996,13 +1306,13 @@ module gunwale_hsr_tb;
       fail("unknown value on an AXI ready or valid output");
 
     if (s_axi_bvalid && s_axi_bready) begin
-      if (writes_open == 0 && started)
+      if (writes_open == 0 && started && !unchecked)
         fail("AXI: expected no write response, seen bvalid");
       else
         writes_open--;
     end
     if (s_axi_rvalid && s_axi_rready) begin
-      if (reads_open == 0 && started)
+      if (reads_open == 0 && started && !unchecked)
         fail("AXI: expected no read response, seen rvalid");
       else
         reads_open--;
