@@ -68,3 +68,24 @@ signoff: views
 
 clean:
 	rm -rf build/*
+
+# HAZARD_CYCLES CARRY
+# About 22 million clk cycles and seven minutes of simulation, so it runs outside CI.
+# HAZARD_CARRY_RTL names another copy of the RTL to run the case on.
+HAZARD_CARRY_DIR ?= build/hazard_carry
+HAZARD_CARRY_RTL ?= .
+
+.PHONY: hazard-carry
+hazard-carry:
+	mkdir -p $(HAZARD_CARRY_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  --top-module gunwale_hsr_tb --Mdir $(HAZARD_CARRY_DIR)/obj -o bench \
+	  $(addprefix $(HAZARD_CARRY_RTL)/,$(RTL)) rtl/macros/*.sv tb/models/icg_cell.sv tb/gunwale_hsr_tb.sv > $(HAZARD_CARRY_DIR)/build.log 2>&1
+	$(HAZARD_CARRY_DIR)/obj/bench +test=hazard_carry +max_cycles=30000000 > $(HAZARD_CARRY_DIR)/simulation.log 2>&1; \
+	grep -E '^(bench|BENCH)' $(HAZARD_CARRY_DIR)/simulation.log; \
+	grep -q '^BENCH PASS' $(HAZARD_CARRY_DIR)/simulation.log && ! grep -qE '^BENCH FAIL|%Error' $(HAZARD_CARRY_DIR)/simulation.log
+
+# MUTANT EQUIVALENCE
+.PHONY: formal
+formal:
+	tests/formal/equiv.sh
