@@ -35,11 +35,17 @@ set clock_straggler_reach 40 ;# um from a register to the driver of its new leaf
 set clock_retap_passes 4
 set clock_leaf_slew 90 ;# ps at SS at a register clock pin, about 60 ps at the typical corner
 set clock_trunk_rule clock_trunk
+set clock_gate_cluster_size 20 ;# registers, one leaf cluster
+set clock_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 10 ;# ps, for the drop from block to flat timing
-# The dont-use list bars every cell below x1 drive, the HB delay cells among them. Hold repair takes them
-# back, because one delay cell does the work of two or three BUFx2 on a register file input.
-set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
+# The dont-use list bars every cell below x1 drive, the HB delay cells among them. Hold repair takes the two
+# smallest back, because one delay cell does the work of two BUFx2 on a register file input. The resizer picks
+# the cell with the most delay per area, and with HB4xp67 free it put one (about 100 ps at SS) on paths that
+# lacked a few ps of hold, three of them on the worst setup path of run r04.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}
+set hold_setup_margin 20 ;# ps of setup slack that a hold cell must leave
 set setup_repair_tns 20 ;# percent of violating endpoints worked on
+set eco_hold_margin 5 ;# ps, on extracted parasitics
 
 # ROUTING
 # Adjustments follow the congestion report at global route. M2 and M3 carry most pin access.
@@ -70,6 +76,8 @@ proc write_stage_report {file_name} {
   set cell_area 0.0
   set clock_buffers 0
   set hold_buffers 0
+  set hold_area 0.0
+  set hold_near_critical 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match DECAP* [$master getName]]} {
@@ -81,6 +89,11 @@ proc write_stage_report {file_name} {
       incr clock_buffers
     } elseif {[string match hold* [$inst getName]]} {
       incr hold_buffers
+      set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+      if {[string is double -strict $slack] && $slack < 50} {
+        incr hold_near_critical
+      }
     }
   }
 
@@ -89,6 +102,8 @@ proc write_stage_report {file_name} {
   puts $report [format "%-34s %10.1f um2" "cell area" $cell_area]
   puts $report [format "%-34s %10d" "clock tree buffers" $clock_buffers]
   puts $report [format "%-34s %10d" "hold buffers" $hold_buffers]
+  puts $report [format "%-34s %10.1f um2" "hold buffer area" $hold_area]
+  puts $report [format "%-34s %10d" "hold buffers under 50 ps of setup" $hold_near_critical]
   foreach corner {slow fast} {
     sta::redirect_string_begin
     report_clock_skew -setup -scenes $corner -digits 1

@@ -44,13 +44,109 @@ if {$macro_pin_count != 20} {
   error "expected 20 register file clock pins, found $macro_pin_count"
 }
 
+# CLOCK GATE CLUSTERS
+# A gate with more registers than one leaf cluster holds is split by location. Its registers are bisected
+# along the longer side of their box until each part fits a cluster, and every part but the first gets a copy
+# of the gate on the same clock, enable and test enable. Each gate then stands among its registers and clocks
+# them directly, where a wide gate needs a subtree of its own that reaches its registers one or two buffer
+# levels after the free registers.
+proc bisect_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
+  set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -command [list compare_position $axis] $sinks]
+  # Parts stay whole multiples of the cluster size where they can, so no cluster is left nearly empty.
+  set parts [expr {int(ceil([llength $sinks] / double($size)))}]
+  set cut [expr {int(round(double([llength $sinks]) * ($parts / 2) / $parts))}]
+  return [concat [bisect_sinks [lrange $ordered 0 [expr {$cut - 1}]] $size] \
+    [bisect_sinks [lrange $ordered $cut end] $size]]
+}
+
+proc compare_position {axis first second} {
+  return [expr {[lindex [$first getAvgXY] $axis] - [lindex [$second getAvgXY] $axis]}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+set gates_split 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $clock_gate_cluster_size} {
+    continue
+  }
+  set parts [bisect_sinks $sinks $clock_gate_cluster_size]
+  set index 0
+  foreach part $parts {
+    set x 0
+    set y 0
+    foreach sink $part {
+      lassign [$sink getAvgXY] -> sink_x sink_y
+      incr x [expr {$sink_x / [llength $part]}]
+      incr y [expr {$sink_y / [llength $part]}]
+    }
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        $sink disconnect
+        $sink connect $net
+      }
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $copy
+      }
+      incr gate_copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  incr gates_split
+}
+utl::report "Clock: $gates_split clock gates split into $gate_copies more copies of at most $clock_gate_cluster_size registers"
+
+# Every gate now drives one leaf cluster, so it gets the drive of the smallest leaf buffer. Synthesis left
+# them all at x1, whose leaves came out 55 to 65 ps late behind gates with a full cluster.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr gates_sized
+  }
+}
+utl::report "Clock: $gates_sized clock gates sized to $clock_gate_cell"
+detailed_placement
+
 # CLOCK TREE
 # With two corners loaded the tree builder finds no layout for its dummy loads (CTS-0118), so it balances
-# without them.
+# without them. Levels are balanced across the clock gates.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels \
+  -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
 # The buffers and nets below a source net, as lists of leaf nets (those that reach a sink) and trunk nets.
 proc clock_tree_nets {root} {
@@ -528,7 +624,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $setup_repair_tns -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_dont_use $dont_use_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZATION
 detailed_placement

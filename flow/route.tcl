@@ -40,14 +40,14 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow]
 unset_case_analysis [get_ports scan_en]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 if {$setup_slack < 0 || $hold_slack < $hold_margin} {
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   if {$setup_slack < 0} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns $route_setup_repair_tns -skip_last_gasp
     unset_case_analysis [get_ports scan_en]
   }
   unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   set_dont_use $dont_use_cells
   detailed_placement
   check_placement -verbose

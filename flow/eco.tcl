@@ -1,0 +1,188 @@
+source flow/layout_settings.tcl
+source flow/backend_settings.tcl
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set reports $build_dir/reports
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+file mkdir $reports
+
+# The stage runs in two sessions. The first extracts the routed block, and the second repairs it on those
+# parasitics and routes the changes. Extraction drops the router's patches from the database, so the session
+# that extracts never writes it.
+read_db $build_dir/6_route.odb
+set block [ord::get_db_block]
+set spef $build_dir/6_route.spef
+
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 $rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  exit
+}
+
+# TIMING ON EXTRACTED PARASITICS
+read_corners
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_case_analysis 0 [get_ports scan_en]
+write_stage_report $reports/6_eco_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical_before.txt
+unset_case_analysis [get_ports scan_en]
+
+# CELLS AND CONNECTIONS BEFORE THE ECO
+proc net_connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_connections $net]
+  }
+}
+
+# REPAIR
+# Electrical limits first, then setup with scan_en low as in the functional mode, then hold with it free.
+# SLVT is open to the setup repair within the Vt-mix limit that the placement report tracks.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $slvt_pattern
+set_dont_use $dont_use_cells_timing
+repair_timing -setup -repair_tns 100 -max_passes 10
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+set_dont_use $dont_use_cells
+
+# SCAN INPUT HOLD
+# A scan input reaches its first flop straight from the port, and the resizer weighs its hold fix against
+# setup at the clk period, which that path never has to meet (shift runs at 100 MHz and the functional mode
+# holds scan_en low). Delay cells go in at the port's own net until hold holds at both corners.
+set scan_hold_cells 0
+foreach port [get_ports {scan_in[*]}] {
+  set name [get_full_name $port]
+  for {set index 0} {$index < 4} {incr index} {
+    set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {![llength $path] || [get_property $path slack] >= $eco_hold_margin} {
+      break
+    }
+    set net [[[$block findBTerm $name] getNet] getName]
+    insert_buffer -net $net -buffer_cell HB2xp67_ASAP7_75t_L \
+      -buffer_name eco_scan_hold_$scan_hold_cells -net_name eco_scan_hold_net_$scan_hold_cells
+    incr scan_hold_cells
+  }
+}
+utl::report "ECO: $scan_hold_cells delay cells on scan inputs"
+
+# LEGALIZATION
+# A cell that kept its footprint (a Vt swap keeps every pin shape) and its place stays locked with its wires.
+# Only new cells and cells that changed width may move.
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    dict set changed $name 1
+    continue
+  }
+  lassign [dict get $before $name] master_name location
+  set old_master [[ord::get_db] findMaster $master_name]
+  if {$master_name ne [[$inst getMaster] getName]} {
+    if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+      dict set changed $name 1
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed $name] || ![dict exists $before $name]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTING
+# Every net on a new or resized cell, and every net whose pins changed (removed buffers, swapped pins), loses
+# its wires and is routed again.
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_connections $net]} {
+    dict set rerouted $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+utl::report "ECO: [dict size $changed] cells new or resized, $swapped Vt swaps in place, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+write_db $build_dir/6_eco.odb
+
+# REPORTS
+# Timing here is on estimates for the rerouted nets. The finish stage extracts the routed result again.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+write_stage_report $reports/6_eco_after_estimate.txt
+set drc_count 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set drc_file [open $reports/6_eco_drc.rpt]
+  set drc_count [llength [regexp -all -inline -line {^violation type} [read $drc_file]]]
+  close $drc_file
+}
+set report [open $reports/6_eco.txt w]
+puts $report [format "%-34s %10d" "cells new or resized" [dict size $changed]]
+puts $report [format "%-34s %10d" "Vt swaps in place" $swapped]
+puts $report [format "%-34s %10d" "nets rerouted" [dict size $rerouted]]
+puts $report [format "%-34s %10d" "delay cells on scan inputs" $scan_hold_cells]
+puts $report [format "%-34s %10d" "router DRC violations" $drc_count]
+close $report
