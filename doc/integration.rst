@@ -2,44 +2,100 @@ gunwale-hsr integration notes
 =============================
 
 ``gunwale_hsr`` is one flat hard block, placed once in each shader core. It is
-a 2:1 rectangle of about 210 x 105 um, long side north, and the LEF gives the
-exact outline, which the first routed run fixed. The north edge carries the
-triangle, quad and kill ports and should face the core's setup and launch
-logic. The west edge carries the register port, the clocks, the resets and
-scan. The south and east edges have no pins. The ports and their behaviour are
-given in the interface note.
+a 2:1 rectangle, long side north. In run r04 the die is 246.24 x 125.28 um
+around a core of 241.92 x 120.96 um, and the LEF of the run that is handed off
+gives the exact outline. The north edge carries the triangle, quad and kill
+ports and should face the core's setup and launch logic. The west edge carries
+the register port, the clocks, the resets and scan. The south and east edges
+have no pins. The ports and their behaviour are specified in gunwale-hsr
+interface.
+
+The figures in these notes come from run r04, which is not signed off. Inside
+the block setup misses by 341 ps at SS, and hold, slew, clock and IR-drop items
+are open. The views are made from it so that integration can start, and are
+made again from the run that is handed off.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the routed database into
-``build/views/``.
+``make views`` writes the hand-off views from the final database into
+``build/views``, or into the folder that ``VIEWS`` names, with ``BUILD`` naming
+the flow's build folder. No view is committed. Every view that depends on a
+corner is written in an OpenROAD session that loads that corner alone, because
+with both corners loaded the fast timing model takes the slow delays. Every
+session reads the parasitics that the finishing stage extracted from the final
+database.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
-     - content
+     - files
+     - how it is made
+     - what it leaves out
    * - GDS
-     - the block's layout. The ten register files are abstracts in the kit, so
-       they appear as empty cells and their layout must come from the memory's
-       views.
+     - ``gunwale_hsr.gds``
+     - The finishing stage streams the final DEF with the kit's cell layouts,
+       and the views step copies it.
+     - The SRAM macros have no layout of their own in this kit, so the ten
+       ``fakeregfile_128x64`` and ``fakeregfile_64x64`` cells are placed but
+       stay empty. Their layout must come from the memory's own views.
    * - LEF
-     - outline, pins, obstructions and the VDD and VSS pins on M9
+     - ``gunwale_hsr.lef``
+     - ``write_abstract_lef`` on the final database. Its obstructions are
+       replaced by the whole outline on M1 to M8.
+     - Nothing inside the block is drawn. Pins are as placed, the signal pins
+       on M4 (west) and M5 (north) and VDD and VSS on M9. M1 to M7 carry the
+       block's signals and M8 its own mesh, so all eight are blocked, and M9
+       holds only the supply pins.
    * - Liberty
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and at the fast
-       corner (FF, 0.77 V, 0 C)
+     - ``gunwale_hsr_ss.lib`` (SS, 0.63 V, 100 C) and ``gunwale_hsr_ff.lib``
+       (FF, 0.77 V, 0 C)
+     - ``write_timing_model`` with the extracted parasitics and the ``func``
+       constraints, one corner per session. The clock ports have no driving
+       cell there, so the core's clock driver is counted once, at the top.
+     - Only the ``func`` mode and only the ports: no internal path, no power.
+       Arcs are tables over output load, at the input slew of the
+       ``BUFx2_ASAP7_75t_L`` driver. The library comment names every port
+       whose arcs start or end at a register file, and so rest on its
+       typical-only model. In run r04 there is none.
    * - netlist
-     - final Verilog netlist, with the scan chains stitched
+     - ``gunwale_hsr.v``
+     - ``write_verilog`` on the final database, without fillers, with the
+       scan chains stitched
+     - No supply connections. Tap cells stay in as instances.
    * - SPEF
-     - extracted parasitics at both corners
+     - ``gunwale_hsr_ss.spef`` and ``gunwale_hsr_ff.spef``
+     - The finishing stage's extraction of the final database, copied under
+       both names.
+     - The kit has one set of extraction rules, so the two files are the same
+       and the corners differ in cells only.
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - ``gunwale_hsr_func_ss.sdc``, ``gunwale_hsr_func_ff.sdc``,
+       ``gunwale_hsr_shift_ss.sdc`` and ``gunwale_hsr_shift_ff.sdc``
+     - Each mode's constraints, read on the routed block at one corner and
+       written out by ``write_sdc``.
+     - The port budgets count from the register clock pin nearest the mean
+       arrival at that corner (``-reference_pin``), as sign-off takes it in
+       ``func``, so they hold for this database only.
+   * - pin list
+     - ``gunwale_hsr_pins.csv`` and ``gunwale_hsr_pins.rst``
+     - ``flow/views_pins.tcl`` on the final database, every pin with its edge,
+       layer and centre, and the tables under `Pins`_
+     -
 
-Each Liberty view is written in a session that loads one corner only, so
-that the fast view does not take the slow clock-to-output. The views are
-written from constraints without a driving cell on the clock ports, so the
-core's clock drivers are counted once.
+Each mode session also writes the worst slack of each port group and between
+the two clocks at its corner, to ``reports/7_interface_slack_MODE_CORNER.txt``
+in the build folder (``7_interface_slack_func_ss.txt``, for example). The slack
+figures below come from these reports.
+
+In ``shift`` OpenSTA passes no rising edge through a clock gate whose test
+enable is held at 1, so the ``shift`` sessions see only the 2,060 ``clk``
+registers that no gate clocks. The ``shift`` SDCs therefore count their budgets
+from one of those registers (``u_out_queue.lane_flags[176]_reg`` at SS), where
+sign-off, which times the gated registers too, takes
+``u_fine.s4_attr[12]_reg``. The ``shift`` slack reports leave the gated
+registers out, so sign-off's ``shift`` figures are the ones to use.
 
 Clocks
 ------
@@ -60,109 +116,302 @@ Clocks
      - 10 ns
      - AXI4-Lite slave and configuration registers
 
-Both clocks must come from one source, at 2:1, with their rising edges aligned
-at the block's pins. The block times them as one synchronous pair with no
-exception between them. A path between the two domains gets one ``clk``
-period, so any skew between the two pins is taken from those paths. The block
-builds the trees inside, and the Liberty views carry their insertion delay.
+``aclk`` must come from the same source as ``clk``, at 2:1, with their rising
+edges aligned at the block's pins. The block times them as one synchronous pair
+with no exception between them, and a path between the two domains gets one
+``clk`` period. The block builds both trees inside, and pads the ``aclk`` tree
+at its port so that both clocks reach their registers at about the same time.
+
+.. list-table:: Insertion delay to the register clock pins, run r04, extracted
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean (ps)
+     - earliest (ps)
+     - latest (ps)
+   * - ``clk``
+     - SS
+     - 386.5
+     - 325.7
+     - 488.0
+   * - ``clk``
+     - FF
+     - 230.6
+     - 194.0
+     - 302.7
+   * - ``aclk``
+     - SS
+     - 396.3
+     - 394.5
+     - 450.1
+   * - ``aclk``
+     - FF
+     - 231.0
+     - 229.8
+     - 237.4
+
+The figures are those of ``make check-physical`` on run r04, and the means are
+the arrivals that sign-off counts the port budgets from. The ``clk`` spread
+misses the block's own skew goal of 60 ps at both corners, and its latest pin
+is over the 400 ps insertion goal at SS. Both are open items. The Liberty views
+carry the tree as minimum and maximum clock-tree-path arcs on ``clk`` and
+``aclk``. The minimum (236 ps on ``clk`` at SS) lies below the earliest
+register because it also counts clock pins that are clocked ahead of the
+registers, such as those of the clock gates.
+
+Skew between the two clock pins at the top is taken from the paths between the
+domains. In run r04 the worst path from ``clk`` to ``aclk`` registers has
+185.8 ps of setup slack at SS and 1.2 ps of hold slack at FF, and from ``aclk``
+to ``clk`` 283.4 ps and 25.6 ps. At the pins ``aclk`` may therefore lag ``clk``
+by at most 1.2 ps and lead it by at most 25.6 ps.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
 are active low and may be asserted and released asynchronously. Each reaches
-only the first flop of its two-flop synchronizer, and each must be held low
-for at least 4 cycles of its clock (4 ``aclk`` cycles when both are
-asserted together). While a domain is in reset its port accepts nothing.
+only the first flop of its own two-flop synchronizer, and the constraints bound
+that path by one period of its clock, with no hold check.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - reset
+     - held low for at least
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+   * - ``aresetn`` alone
+     - 4 ``aclk`` cycles
+   * - both together
+     - 4 ``aclk`` cycles (8 ``clk`` cycles)
+
+The 4 cycles are one edge of margin for the first sample, two edges through the
+synchronizer and one edge of synchronous reset. No pipeline has to drain, so
+the length does not grow with the pipeline depth. A domain is in reset from the
+second edge of its clock that samples its reset low to the second edge that
+samples it high, and no port of that domain accepts a transfer in between. A
+transfer presented during the reset waits for its ready, which can rise in the
+first cycle after the reset ends.
 
 A reset of one domain alone is allowed, but it has effects outside the block:
 
-* ``rst_n`` alone loses the work in flight, and tags restart at 0. Shader
-  launch must be reset with the block, or must drop the quads of the
-  interrupted tile, because no kill will come for them.
-* ``aresetn`` alone returns the registers to their reset values and drops any
-  AXI response not yet given. The AXI master must be reset with it.
+* ``rst_n`` alone clears the work in flight, the queues and the counters, and
+  the tile becomes as after a tile start with the registers' current values.
+  The registers and the AXI port are not touched. Tags restart at 0, and no
+  quad, marker or kill comes for the interrupted work, including a triangle
+  accepted between the fall of ``rst_n`` and the first edge of the reset.
+  Shader launch must be reset with the block, or must drop the quads of the
+  interrupted tile.
+* ``aresetn`` alone returns CONTROL, CLEAR_DEPTH and CLEAR_STENCIL to their
+  reset values and drops any AXI response not yet given, so the AXI master
+  must be reset with it. The ``clk`` domain goes on with the copy that its
+  tile start took, and the counters keep their values. A tile start accepted
+  once the reset has acted copies the reset values.
+* When both rise together, the ``clk`` domain leaves reset before the ``aclk``
+  domain, and its copy holds the registers' reset values. When both fall at
+  one edge and each is held for its own minimum only, the ``clk`` domain
+  leaves reset first and a triangle before the first tile start may use the
+  old or the reset values. A tile start accepted after that copies the reset
+  values.
+
+The bench runs ``reset_clk``, ``reset_axi`` and ``reset_both`` apply each case
+at the minimum length in mid-traffic, with an access in the first cycle after
+the reset (gunwale-hsr verification, section Runs).
 
 Ports
 -----
 
-.. list-table:: Port budgets in ``func``
+The budgets are the delays outside the block, counted from the mean clock
+arrival at the block's registers, with every input driven by
+``BUFx2_ASAP7_75t_L`` and every output driving 5 fF. They are those of the
+``func`` constraints and of the sign-off limits. The smallest delay is 0 on
+every port. The slack is that of run r04, setup at SS and hold at the worse of
+SS and FF.
+
+.. list-table:: Port budgets in ``func`` and slack in run r04
    :header-rows: 1
 
    * - ports
      - clock
      - input delay (ps)
      - output delay (ps)
-   * - ``tri_*``
+     - setup slack at SS (ps)
+     - hold slack, worst corner (ps)
+   * - ``tri_valid``, ``tri_cmd``, ``tri_data``
      - ``clk``
-     - 0 to 355
-     - 0 to 355
-   * - ``quad_*``
+     - 355
+     -
+     - 11.3
+     - 9.8
+   * - ``tri_ready``
      - ``clk``
-     - 0 to 400
-     - 0 to 400
+     -
+     - 355
+     - 320.7
+     - 82.3
+   * - ``quad_ready``
+     - ``clk``
+     - 400
+     -
+     - -24.2
+     - 33.6
+   * - ``quad_valid``, ``quad_data``
+     - ``clk``
+     -
+     - 400
+     - 240.8
+     - 34.9
    * - ``kill_*``
      - ``clk``
      -
-     - 0 to 400
-   * - ``s_axi_*``
+     - 400
+     - 309.0
+     - 42.7
+   * - ``s_axi_*`` inputs
      - ``aclk``
-     - 0 to 900
-     - 0 to 900
+     - 900
+     -
+     - 137.6
+     - 3.2
+   * - ``s_axi_*`` outputs
+     - ``aclk``
+     -
+     - 900
+     - 590.3
+     - 52.0
+   * - ``scan_in``
+     - ``clk``
+     - 400
+     -
+     - 162.5
+     - -14.2
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 400
+     - 172.0
+     - 63.3
 
-The delays are those outside the block, counted from the mean clock arrival at
-the block's registers. We assume that inputs are driven by
-``BUFx2_ASAP7_75t_L`` and that outputs drive 5 fF. A stronger load or a
-weaker driver takes time from the block's side. ``quad_ready`` goes straight
-into the load enable of the quad output register, so launch must deliver it
-within its 400 ps. The kill port has no ready, and launch must take a kill in
-any cycle.
+Run r04 meets every budget but two, both within the open setup and hold items.
+``quad_ready`` misses setup by 24.2 ps at SS. A path from ``scan_in[10]`` to
+the scan input of a register misses hold by 14.2 ps at SS, and the scan inputs
+miss it by 2.4 ps at FF. In ``shift`` the scan ports have 2,000 ps each way and
+the other budgets stay as above. Sign-off finds the same ``scan_in[10]`` hold
+miss there.
+
+A stronger load or a weaker driver takes time from the block's side.
+``quad_ready`` goes straight into the load enable of the quad output register,
+because a registered copy would halve the output rate, so launch must deliver
+it within its 400 ps. The kill port has no ready, and launch must take a kill
+in any cycle. ``scan_en`` is static in each mode and is not timed as data.
 
 Pins
 ----
 
-.. list-table:: Pin order
-   :header-rows: 1
+The north edge carries the triangle pins over its west two thirds and the quad
+and kill pins over its east third, in port order, on M5. The west edge carries
+the AXI4-Lite pins by channel, then the clocks and resets and the scan pins, on
+M4. North pins are listed west to east and west pins north to south, each bus
+from bit 0. Positions are pin centres in um from the die's lower left corner,
+x on the north edge and y on the west edge.
 
-   * - edge
-     - layer
-     - order
-   * - north, west two thirds
-     - M5
-     - west to east: ``tri_valid``, ``tri_ready``, ``tri_cmd[0:1]``,
-       ``tri_data[0:399]``
-   * - north, east third
-     - M5
-     - west to east: ``quad_valid``, ``quad_ready``, ``quad_data[0:39]``,
-       ``kill_valid``, ``kill_tag[0:7]``, ``kill_lanes[0:3]``
-   * - west, above the bank row
-     - M4
-     - north to south: AW, W, B, AR and R channel signals in that order, then
-       ``clk``, ``rst_n``, ``aclk``, ``aresetn``, ``scan_en``,
-       ``scan_in[0:15]``, ``scan_out[0:15]``
+The tables below are the pin list that ``make views`` writes
+(``gunwale_hsr_pins.rst``, by ``flow/views_pins.tcl``), here from the final
+database of run r04. They are generated, and are replaced from the run that is
+handed off.
+
+.. csv-table:: Signal pins
+   :header: edge, pins, layer, count, first (um), last (um)
+
+   north, ``tri_valid``, M5, 1, 2.364, 2.364
+   north, ``tri_ready``, M5, 1, 2.748, 2.748
+   north, ``tri_cmd[0]`` to ``tri_cmd[1]``, M5, 2, 3.180, 3.564
+   north, ``tri_data[0]`` to ``tri_data[399]``, M5, 400, 3.948, 163.308
+   north, ``quad_valid``, M5, 1, 164.268, 164.268
+   north, ``quad_ready``, M5, 1, 165.708, 165.708
+   north, ``quad_data[0]`` to ``quad_data[39]``, M5, 40, 167.196, 224.316
+   north, ``kill_valid``, M5, 1, 225.756, 225.756
+   north, ``kill_tag[0]`` to ``kill_tag[7]``, M5, 8, 227.244, 237.468
+   north, ``kill_lanes[0]`` to ``kill_lanes[3]``, M5, 4, 238.956, 243.372
+   west, ``s_axi_awvalid``, M4, 1, 122.844, 122.844
+   west, ``s_axi_awready``, M4, 1, 122.268, 122.268
+   west, ``s_axi_awaddr[0]`` to ``s_axi_awaddr[11]``, M4, 12, 121.644, 115.260
+   west, ``s_axi_wvalid``, M4, 1, 114.684, 114.684
+   west, ``s_axi_wready``, M4, 1, 114.108, 114.108
+   west, ``s_axi_wdata[0]`` to ``s_axi_wdata[31]``, M4, 32, 113.484, 95.436
+   west, ``s_axi_wstrb[0]`` to ``s_axi_wstrb[3]``, M4, 4, 94.860, 93.084
+   west, ``s_axi_bvalid``, M4, 1, 92.508, 92.508
+   west, ``s_axi_bready``, M4, 1, 91.932, 91.932
+   west, ``s_axi_bresp[0]`` to ``s_axi_bresp[1]``, M4, 2, 91.356, 90.780
+   west, ``s_axi_arvalid``, M4, 1, 90.204, 90.204
+   west, ``s_axi_arready``, M4, 1, 89.580, 89.580
+   west, ``s_axi_araddr[0]`` to ``s_axi_araddr[11]``, M4, 12, 89.004, 82.620
+   west, ``s_axi_rvalid``, M4, 1, 82.044, 82.044
+   west, ``s_axi_rready``, M4, 1, 81.420, 81.420
+   west, ``s_axi_rdata[0]`` to ``s_axi_rdata[31]``, M4, 32, 80.844, 62.796
+   west, ``s_axi_rresp[0]`` to ``s_axi_rresp[1]``, M4, 2, 62.220, 61.644
+   west, ``clk``, M4, 1, 61.020, 61.020
+   west, ``rst_n``, M4, 1, 60.444, 60.444
+   west, ``aclk``, M4, 1, 59.868, 59.868
+   west, ``aresetn``, M4, 1, 59.292, 59.292
+   west, ``scan_en``, M4, 1, 58.716, 58.716
+   west, ``scan_in[0]`` to ``scan_in[15]``, M4, 16, 58.140, 49.356
+   west, ``scan_out[0]`` to ``scan_out[15]``, M4, 16, 48.780, 40.044
+
+.. csv-table:: Supply pins
+   :header: net, layer, straps, width (um), run, first (um), last (um)
+
+   ``VSS``, M9, 23, 1.600, "north to south, at x", 4.160, 241.760
+   ``VDD``, M9, 23, 1.600, "north to south, at x", 6.160, 243.760
+
+VDD and VSS are 23 straps each on M9, north to south over the whole core, at a
+pitch of 10.8 um per net. The core's grid must land on them.
 
 Power
 -----
 
 The grid has M1 and M2 rails, M5 straps that also tie the register files' M4
-supply bars, and an M8 and M9 mesh. The block's VDD and VSS pins are the M9
-straps, and the core's grid must land on them. Signals inside use M1 to M7.
+supply bars, and an M8 and M9 mesh. Signals inside use M1 to M7, and M8 and M9
+carry power only.
 
-Static IR drop inside the block is at most 2% of the supply on each rail,
-measured from the M9 pins, with 2 mW per register file (an estimate). The block
-is the only level of this project, so it takes the whole 2%. The drop in the
-core's grid down to the M9 pins comes on top and must be budgeted by the
-integrator.
+The limit on static IR drop inside the block is 2% of the supply on each rail
+(14 mV at 0.70 V), measured from the M9 pins. The budget assumes 2 mW per SRAM
+macro, an estimate, because the register files have no power model beyond a
+typical Liberty view. Sign-off adds these 2 mW to what that Liberty gives for
+the workload (about 6.2 mW a macro in run r04), so its drop rests on about
+8.2 mW a macro, 82.1 mW for the ten. Run r04 reads 2.04% on VDD (open) and
+1.67% on VSS. The block is the only level of this project, so it takes the
+whole 2%. The drop in the core's grid down to the M9 pins comes on top and must
+be budgeted by the integrator.
+
+The power figure, 109.4 mW in run r04, comes from sign-off's power check. Its
+activity is that of the sustained workload run of the bench (eight tiles of
+opaque triangles, 990 quads per 1,000 cycles on the RTL), simulated on the
+final netlist without cell delays, with ``clk`` at 0.888 ns and ``aclk`` at
+1.776 ns. Every pin's activity is taken over the whole run of 10.1 us, of
+which the workload fills all but the first 17 ns and the last 67 ns. The
+configuration names no power corner, so the figure is computed at sign-off's
+default, the typical corner (TT, 0.70 V, 25 C), with the extracted parasitics
+and the ``func`` drivers and loads. Glitch power is not counted. Of the total, 82.1 mW is the
+register files' estimate above, and the standard cells take 27.3 mW, of which
+10.1 mW is in the clock network. The IR-drop check uses this figure.
 
 Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``,
-of equal length within 5% (about 660 flops each). ``scan_en`` is 1 in shift
-and must be 0 in functional operation. In shift both clocks run at 10 ns
-(100 MHz), and the clock gates pass the clock. A chain that holds ``aclk``
-flops starts with them and enters the ``clk`` flops through a lockup latch.
-The scan report of the routed run gives each chain's order and length.
+of equal length within 5%. ``scan_en`` is 1 in ``shift`` and must be 0 in
+functional operation. In ``shift`` both clocks run at 10 ns (100 MHz), and the
+clock gates pass the clock. A chain that holds ``aclk`` flops starts with them
+and enters the ``clk`` flops through a lockup latch.
+
+In run r04 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
+flops, chains 1 to 3 hold 860 flops and chains 4 to 15 hold 859. A scan flop
+passes its scan input to QN inverted, so a chain with an odd number of flops
+inverts: chains 4 to 15 invert and chains 0 to 3 do not. The scan report of the
+final run (``reports/scan_chains.txt`` in the build folder) gives each chain's
+order.
 
 SRAM timing
 -----------
@@ -170,6 +419,9 @@ SRAM timing
 The register files have a typical-only timing model (TT, 0.70 V, 25 C): 218 ps
 from clock to read data, and 50 ps setup and hold. The block's constraints
 derate the macros by 10% at both corners. Timing through the macros, the hold
-buffers on their inputs and the 2 mW per macro are therefore estimates, and
-the memory's views must replace the model before the block's timing can be
-taken as final.
+buffers on their inputs and the macros' power are therefore estimates, and the
+memory's views must replace the model before the block's timing can be taken
+as final. No port has its first or last register in a register file, so the
+port arcs of run r04's Liberty views rest on the kit's cells alone, and each
+view says so in its library comment. The block's internal slack does rest on
+the macro model.

@@ -1,6 +1,7 @@
 BUILD ?= build/flow
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-NUM_THREADS ?= 8
+# One thread count for every stage, so that a run repeats exactly.
+NUM_THREADS := 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 STA ?= sta
@@ -72,7 +73,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn $(BUILD)/2_floorplan.odb
 place: $(BUILD)/4_place.odb
 
 # The placement picture is drawn without a display.
-$(eval $(call stamp,place,$(BUILD)/stamps/pdn constraints/func.sdc flow/place.tcl $(LAYOUT_SETTINGS) $(SCAN_SCRIPT),$(PLATFORM)))
+$(eval $(call stamp,place,$(BUILD)/stamps/pdn constraints/func.sdc flow/place.tcl $(LAYOUT_SETTINGS) $(SCAN_SCRIPT),$(PLATFORM) $(NUM_THREADS)))
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_pdn.odb
 	$(call run_logged,4_place,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/place.tcl)
 	@cat $(BUILD)/reports/4_place.txt
@@ -84,11 +85,11 @@ BACKEND_SETTINGS := flow/backend_settings.tcl
 VIEWS ?= build/views
 export VIEWS
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts: $(BUILD)/5_cts.odb
 
-$(eval $(call stamp,cts,$(BUILD)/stamps/place constraints/func.sdc flow/cts.tcl $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
+$(eval $(call stamp,cts,$(BUILD)/stamps/place constraints/func.sdc flow/cts.tcl $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM) $(NUM_THREADS)))
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts $(BUILD)/4_place.odb
 	$(call run_logged,5_cts,$(OPENROAD_RUN) flow/cts.tcl)
 	@cat $(BUILD)/reports/5_cts.txt
@@ -100,25 +101,40 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route $(BUILD)/5_cts.odb
 	$(call run_logged,6_route,$(OPENROAD_RUN) flow/route.tcl)
 	@cat $(BUILD)/reports/6_global_route.txt $(BUILD)/reports/6_route.txt
 
+eco: $(BUILD)/6_eco.odb
+
+# The first session extracts the routed block and the second repairs it on those parasitics.
+$(eval $(call stamp,eco,$(BUILD)/stamps/route constraints/func.sdc flow/eco.tcl $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM) $(NUM_THREADS)))
+$(BUILD)/6_eco.odb: $(BUILD)/stamps/eco $(BUILD)/6_route.odb
+	$(call run_logged,6_eco_extract,ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_logged,6_eco,ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl)
+	@cat $(BUILD)/reports/6_eco_before.txt $(BUILD)/reports/6_eco.txt
+
 finish: $(BUILD)/6_final.gds
 
 # The layout picture is drawn without a display.
-$(eval $(call stamp,finish,$(BUILD)/stamps/route flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
-$(BUILD)/6_final.gds: $(BUILD)/stamps/finish $(BUILD)/6_route.odb
+$(eval $(call stamp,finish,$(BUILD)/stamps/eco flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
+$(BUILD)/6_final.gds: $(BUILD)/stamps/finish $(BUILD)/6_eco.odb
 	$(call run_logged,6_finish,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/finish.tcl)
 	@cat $(BUILD)/reports/6_final.txt $(BUILD)/reports/6_final_timing.txt
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 
-views: $(VIEWS)/gunwale_hsr_shift.sdc
+views: $(VIEWS)/gunwale_hsr_shift_ff.sdc
 
-# One session for each corner and then one for each mode, which reads the slow corner's parasitics.
-$(eval $(call stamp,views,$(BUILD)/stamps/finish constraints/func.sdc constraints/shift.sdc flow/views.tcl $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
-$(VIEWS)/gunwale_hsr_shift.sdc: $(BUILD)/stamps/views $(BUILD)/6_final.gds
+# Each timing session loads one corner, as sign-off does. With both loaded the fast model takes the slow
+# delays, and the port budgets count from another register. All read the finishing stage's parasitics.
+$(eval $(call stamp,views,$(BUILD)/stamps/finish constraints/func.sdc constraints/shift.sdc flow/views.tcl flow/views_pins.tcl $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
+$(VIEWS)/gunwale_hsr_shift_ff.sdc: $(BUILD)/stamps/views $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/gunwale_hsr*
 	cp $(BUILD)/6_final.gds $(VIEWS)/gunwale_hsr.gds
-	$(call run_logged,7_views_slow,VIEW=slow $(OPENROAD_RUN) flow/views.tcl)
-	$(call run_logged,7_views_fast,VIEW=fast $(OPENROAD_RUN) flow/views.tcl)
-	$(call run_logged,7_views_func,VIEW=func $(OPENROAD_RUN) flow/views.tcl)
-	$(call run_logged,7_views_shift,VIEW=shift $(OPENROAD_RUN) flow/views.tcl)
-	@ls $(VIEWS)
+	$(call run_logged,7_views_pins,$(OPENROAD_RUN) flow/views_pins.tcl)
+	$(call run_logged,7_views_model_slow,VIEW=model CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_logged,7_views_model_fast,VIEW=model CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_logged,7_views_func_slow,VIEW=func CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_logged,7_views_func_fast,VIEW=func CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_logged,7_views_shift_slow,VIEW=shift CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
+	$(call run_logged,7_views_shift_fast,VIEW=shift CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
+	@cat $(BUILD)/reports/7_interface_slack_func_ss.txt $(BUILD)/reports/7_interface_slack_func_ff.txt
+	@ls -l $(VIEWS)
