@@ -100,7 +100,10 @@ for flavor in $flavors; do
     yosys -q -s "$out/cells_$flavor.ys" > "$out/cells_$flavor.log" 2>&1 ||
       { rm -f "$model"; fail models "Yosys cannot read the $vt Liberty, see $out/cells_$flavor.log"; }
   fi
-  sed "s/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_$flavor/" tb/models/icg_cell.sv > "$out/icg_$flavor.sv"
+  # One copy of the gate's model for each drive strength in the netlist, since the tree stage resizes them.
+  for cell in $(grep -oE "ICGx[0-9a-zA-Z]+_ASAP7_75t_$flavor" "$netlist" | sort -u); do
+    sed "s/ICGx1_ASAP7_75t_L/$cell/" tb/models/icg_cell.sv
+  done > "$out/icg_$flavor.sv"
   models+=("$model" "$out/icg_$flavor.sv")
 done
 
