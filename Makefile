@@ -7,6 +7,7 @@ NUM_THREADS := 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?= # --record to write the figures to runs/signoff.csv
 CONFIG := signoff/gunwale_hsr.toml
 
 .PHONY: all model model-test lint bench ci early check-floorplan picture signoff clean
@@ -59,7 +60,7 @@ ci:
 # Each check runs even when one before it fails, and the target fails if any did.
 signoff: views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-physical || status=1; \

@@ -472,7 +472,8 @@ either order.
      - 0
      - cycles a quad was held at the test input by the same-pixel rule
 
-Counters count in the ``clk`` domain one cycle after the event, wrap at 2^32,
+Counters count in the ``clk`` domain one cycle after the event that reaches the
+counter block (gunwale-hsr interface gives the edge for each counter), wrap at 2^32,
 and are read at the
 ``aclk`` edge that accepts the read address. The tile start copies CONTROL,
 CLEAR_DEPTH and CLEAR_STENCIL when it is accepted, and every unit uses that copy
@@ -677,7 +678,10 @@ Signals route on M1 to M7, and M8 and M9 carry power only. The grid has:
 * via stacks from M5 to M8 through M6 and M7, at most six cuts tall, so
   that the M6 pads stay within the 640 nm width limit of M6 and each V7 array
   sits inside the M7 pad of the V6 array below it
-* an M8 and M9 mesh, with the block's VDD and VSS pins on M9
+* an M8 and M9 mesh at 5.4 um and 10.8 um pitch, with the block's VDD and VSS
+  pins on M9. The M8 pitch is half that of M9 because the drop of run r04
+  peaked over the register files (14.3 mV at the output queue macro), where
+  the current must cross the M5 straps to reach an M8 strap.
 
 Static IR drop is held to 2% of the supply on each rail (14 mV at the typical
 0.70 V of the power analysis), with 2 mW per macro as an estimate. There is one
@@ -722,6 +726,13 @@ tree builder makes one tree over the gates, in which each gate counts with the
 latency of the tree below it, and one tree over the free registers, whose root
 it delays until the two match. We build on that with these settings and steps:
 
+* Every clock gate with more than 20 registers is split before the tree is
+  built. Its registers are bisected along the longer side of their box until
+  each part holds at most 20, and each part gets its own copy of the gate,
+  on the same clock, enable and test enable, placed at the part's centroid.
+  Every gate is then sized to ICGx4, the drive of the smallest leaf buffer,
+  because at ICGx1 a gate with a full cluster clocked its registers 55 to
+  65 ps after the mean.
 * Wires are estimated on M5, which has about a third of the resistance that
   the platform assumes for clock wires, and the tree routes on M4 to M7.
 * Buffers are BUFx4, BUFx8 and BUFx12 with a BUFx16f root, in clusters of at

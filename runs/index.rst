@@ -164,3 +164,13 @@ decap and taps, plus macros.
      - 0 from the router; sign-off DRC: none beyond stock rules
      - 13,603 + 2,762 (55.9%)
      - :doc:`r04_frozen_rtl_pass`
+   * - r05
+     - see record
+     - routed, ECO, extracted, whole sign-off (frozen RTL)
+     - -68.6
+     - -5.4
+     - +4.9 (FF)
+     - 0
+     - 0 from the router; sign-off DRC: none beyond stock rules
+     - 13,842 + 2,762 (53.4%)
+     - :doc:`r05_closure_pass`
