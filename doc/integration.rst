@@ -2,17 +2,19 @@ gunwale-hsr integration notes
 =============================
 
 ``gunwale_hsr`` is one flat hard block, placed once in each shader core. It is
-a 2:1 rectangle, long side north. In run r04 the die is 246.24 x 125.28 um
-around a core of 241.92 x 120.96 um, and the LEF of the run that is handed off
-gives the exact outline. The north edge carries the triangle, quad and kill
-ports and should face the core's setup and launch logic. The west edge carries
-the register port, the clocks, the resets and scan. The south and east edges
-have no pins. The ports and their behaviour are specified in gunwale-hsr
-interface.
+a 2:1 rectangle, long side north. In run r05 the die is 253.80 x 129.06 um
+(32,755 um2) around a core of 249.48 x 124.74 um, and the LEF of the run that
+is handed off gives the exact outline. The north edge carries the triangle,
+quad and kill ports and should face the core's setup and launch logic. The
+west edge carries the register port, the clocks, the resets and scan. The south
+and east edges have no pins. The ports and their behaviour are specified in
+gunwale-hsr interface.
 
-The figures in these notes come from run r04, which is not signed off. Inside
-the block setup misses by 341 ps at SS, and hold, slew, clock and IR-drop items
-are open. The views are made from it so that integration can start, and are
+The figures in these notes come from run r05, which is not signed off. Setup
+at SS misses by 68.6 ps on 326 endpoints, all in the coarse setup stage's plane
+chain, and 76 of the 863 port registers are more than 44 ps from the mean clock
+arrival at SS. Hold, slew, IR drop, DRC, LVS and equivalence pass in sign-off.
+The views are made from it so that integration can start, and are
 made again from the run that is handed off.
 
 Views
@@ -58,7 +60,7 @@ database.
        Arcs are tables over output load, at the input slew of the
        ``BUFx2_ASAP7_75t_L`` driver. The library comment names every port
        whose arcs start or end at a register file, and so rest on its
-       typical-only model. In run r04 there is none.
+       typical-only model. In run r05 there is none.
    * - netlist
      - ``gunwale_hsr.v``
      - ``write_verilog`` on the final database, without fillers, with the
@@ -92,9 +94,9 @@ figures below come from these reports.
 In ``shift`` OpenSTA passes no rising edge through a clock gate whose test
 enable is held at 1, so the ``shift`` sessions see only the 2,060 ``clk``
 registers that no gate clocks. The ``shift`` SDCs therefore count their budgets
-from one of those registers (``u_out_queue.lane_flags[176]_reg`` at SS), where
+from one of those registers (``u_tri_in.main_data[79]_reg`` at SS), where
 sign-off, which times the gated registers too, takes
-``u_fine.s4_attr[12]_reg``. The ``shift`` slack reports leave the gated
+``u_zs.entry_data[25]_reg``. The ``shift`` slack reports leave the gated
 registers out, so sign-off's ``shift`` figures are the ones to use.
 
 Clocks
@@ -122,7 +124,7 @@ with no exception between them, and a path between the two domains gets one
 ``clk`` period. The block builds both trees inside, and pads the ``aclk`` tree
 at its port so that both clocks reach their registers at about the same time.
 
-.. list-table:: Insertion delay to the register clock pins, run r04, extracted
+.. list-table:: Insertion delay to the register clock pins, run r05, extracted
    :header-rows: 1
 
    * - clock
@@ -132,39 +134,40 @@ at its port so that both clocks reach their registers at about the same time.
      - latest (ps)
    * - ``clk``
      - SS
-     - 386.5
-     - 325.7
-     - 488.0
+     - 358.5
+     - 327.3
+     - 413.6
    * - ``clk``
      - FF
-     - 230.6
-     - 194.0
-     - 302.7
+     - 216.0
+     - 196.1
+     - 261.5
    * - ``aclk``
      - SS
-     - 396.3
-     - 394.5
-     - 450.1
+     - 388.6
+     - 380.7
+     - 442.1
    * - ``aclk``
      - FF
-     - 231.0
-     - 229.8
-     - 237.4
+     - 227.6
+     - 223.6
+     - 231.3
 
-The figures are those of ``make check-physical`` on run r04, and the means are
+The figures are those of ``make check-physical`` on run r05, and the means are
 the arrivals that sign-off counts the port budgets from. The ``clk`` spread
-misses the block's own skew goal of 60 ps at both corners, and its latest pin
-is over the 400 ps insertion goal at SS. Both are open items. The Liberty views
-carry the tree as minimum and maximum clock-tree-path arcs on ``clk`` and
-``aclk``. The minimum (236 ps on ``clk`` at SS) lies below the earliest
-register because it also counts clock pins that are clocked ahead of the
-registers, such as those of the clock gates.
+(86.3 ps at SS, 65.4 ps at FF) misses the block's own skew goal of 60 ps at
+both corners, and the ``aclk`` spread misses it at SS (61.4 ps). The latest pin
+of both clocks is over the 400 ps insertion goal at SS. These are open items.
+The Liberty views carry the tree as minimum and maximum clock-tree-path arcs on
+``clk`` and ``aclk``. The minimum (225 ps on ``clk`` at SS) lies below the
+earliest register because it also counts clock pins that are clocked ahead of
+the registers, such as those of the clock gates.
 
 Skew between the two clock pins at the top is taken from the paths between the
-domains. In run r04 the worst path from ``clk`` to ``aclk`` registers has
-185.8 ps of setup slack at SS and 1.2 ps of hold slack at FF, and from ``aclk``
-to ``clk`` 283.4 ps and 25.6 ps. At the pins ``aclk`` may therefore lag ``clk``
-by at most 1.2 ps and lead it by at most 25.6 ps.
+domains. In run r05 the worst path from ``clk`` to ``aclk`` registers has
+252.4 ps of setup slack at SS and 5.6 ps of hold slack at FF, and from ``aclk``
+to ``clk`` 250.9 ps and 32.1 ps. At the pins ``aclk`` may therefore lag ``clk``
+by at most 5.6 ps and lead it by at most 32.1 ps.
 
 Resets
 ------
@@ -226,10 +229,10 @@ The budgets are the delays outside the block, counted from the mean clock
 arrival at the block's registers, with every input driven by
 ``BUFx2_ASAP7_75t_L`` and every output driving 5 fF. They are those of the
 ``func`` constraints and of the sign-off limits. The smallest delay is 0 on
-every port. The slack is that of run r04, setup at SS and hold at the worse of
+every port. The slack is that of run r05, setup at SS and hold at the worse of
 SS and FF.
 
-.. list-table:: Port budgets in ``func`` and slack in run r04
+.. list-table:: Port budgets in ``func`` and slack in run r05
    :header-rows: 1
 
    * - ports
@@ -242,63 +245,61 @@ SS and FF.
      - ``clk``
      - 355
      -
-     - 11.3
-     - 9.8
+     - 14.5
+     - 8.8
    * - ``tri_ready``
      - ``clk``
      -
      - 355
-     - 320.7
-     - 82.3
+     - 297.8
+     - 101.2
    * - ``quad_ready``
      - ``clk``
      - 400
      -
-     - -24.2
-     - 33.6
+     - 9.3
+     - 25.5
    * - ``quad_valid``, ``quad_data``
      - ``clk``
      -
      - 400
-     - 240.8
-     - 34.9
+     - 202.0
+     - 65.0
    * - ``kill_*``
      - ``clk``
      -
      - 400
-     - 309.0
-     - 42.7
+     - 272.9
+     - 74.2
    * - ``s_axi_*`` inputs
      - ``aclk``
      - 900
      -
-     - 137.6
-     - 3.2
+     - 157.7
+     - 6.2
    * - ``s_axi_*`` outputs
      - ``aclk``
      -
      - 900
-     - 590.3
-     - 52.0
+     - 576.5
+     - 51.1
    * - ``scan_in``
      - ``clk``
      - 400
      -
-     - 162.5
-     - -14.2
+     - 200.9
+     - 9.3
    * - ``scan_out``
      - ``clk``
      -
      - 400
-     - 172.0
-     - 63.3
+     - 133.4
+     - 55.6
 
-Run r04 meets every budget but two, both within the open setup and hold items.
-``quad_ready`` misses setup by 24.2 ps at SS. A path from ``scan_in[10]`` to
-the scan input of a register misses hold by 14.2 ps at SS, and the scan inputs
-miss it by 2.4 ps at FF. In ``shift`` the scan ports have 2,000 ps each way and
-the other budgets stay as above. Sign-off finds the same ``scan_in[10]`` hold
-miss there.
+Run r05 meets every budget at both corners. The smallest margins are setup on
+``quad_ready`` (9.3 ps) and the triangle inputs (14.5 ps) at SS, and hold on the
+register inputs (6.2 ps at FF). In ``shift`` the scan ports have 2,000 ps each
+way and the other budgets stay as above, and sign-off finds no hold miss there.
 
 A stronger load or a weaker driver takes time from the block's side.
 ``quad_ready`` goes straight into the load enable of the quad output register,
@@ -318,46 +319,46 @@ x on the north edge and y on the west edge.
 
 The tables below are the pin list that ``make views`` writes
 (``gunwale_hsr_pins.rst``, by ``flow/views_pins.tcl``), here from the final
-database of run r04. They are generated, and are replaced from the run that is
+database of run r05. They are generated, and are replaced from the run that is
 handed off.
 
 .. csv-table:: Signal pins
    :header: edge, pins, layer, count, first (um), last (um)
 
    north, ``tri_valid``, M5, 1, 2.364, 2.364
-   north, ``tri_ready``, M5, 1, 2.748, 2.748
-   north, ``tri_cmd[0]`` to ``tri_cmd[1]``, M5, 2, 3.180, 3.564
-   north, ``tri_data[0]`` to ``tri_data[399]``, M5, 400, 3.948, 163.308
-   north, ``quad_valid``, M5, 1, 164.268, 164.268
-   north, ``quad_ready``, M5, 1, 165.708, 165.708
-   north, ``quad_data[0]`` to ``quad_data[39]``, M5, 40, 167.196, 224.316
-   north, ``kill_valid``, M5, 1, 225.756, 225.756
-   north, ``kill_tag[0]`` to ``kill_tag[7]``, M5, 8, 227.244, 237.468
-   north, ``kill_lanes[0]`` to ``kill_lanes[3]``, M5, 4, 238.956, 243.372
-   west, ``s_axi_awvalid``, M4, 1, 122.844, 122.844
-   west, ``s_axi_awready``, M4, 1, 122.268, 122.268
-   west, ``s_axi_awaddr[0]`` to ``s_axi_awaddr[11]``, M4, 12, 121.644, 115.260
-   west, ``s_axi_wvalid``, M4, 1, 114.684, 114.684
-   west, ``s_axi_wready``, M4, 1, 114.108, 114.108
-   west, ``s_axi_wdata[0]`` to ``s_axi_wdata[31]``, M4, 32, 113.484, 95.436
-   west, ``s_axi_wstrb[0]`` to ``s_axi_wstrb[3]``, M4, 4, 94.860, 93.084
-   west, ``s_axi_bvalid``, M4, 1, 92.508, 92.508
-   west, ``s_axi_bready``, M4, 1, 91.932, 91.932
-   west, ``s_axi_bresp[0]`` to ``s_axi_bresp[1]``, M4, 2, 91.356, 90.780
-   west, ``s_axi_arvalid``, M4, 1, 90.204, 90.204
-   west, ``s_axi_arready``, M4, 1, 89.580, 89.580
-   west, ``s_axi_araddr[0]`` to ``s_axi_araddr[11]``, M4, 12, 89.004, 82.620
-   west, ``s_axi_rvalid``, M4, 1, 82.044, 82.044
-   west, ``s_axi_rready``, M4, 1, 81.420, 81.420
-   west, ``s_axi_rdata[0]`` to ``s_axi_rdata[31]``, M4, 32, 80.844, 62.796
-   west, ``s_axi_rresp[0]`` to ``s_axi_rresp[1]``, M4, 2, 62.220, 61.644
-   west, ``clk``, M4, 1, 61.020, 61.020
-   west, ``rst_n``, M4, 1, 60.444, 60.444
-   west, ``aclk``, M4, 1, 59.868, 59.868
-   west, ``aresetn``, M4, 1, 59.292, 59.292
-   west, ``scan_en``, M4, 1, 58.716, 58.716
-   west, ``scan_in[0]`` to ``scan_in[15]``, M4, 16, 58.140, 49.356
-   west, ``scan_out[0]`` to ``scan_out[15]``, M4, 16, 48.780, 40.044
+   north, ``tri_ready``, M5, 1, 2.796, 2.796
+   north, ``tri_cmd[0]`` to ``tri_cmd[1]``, M5, 2, 3.180, 3.612
+   north, ``tri_data[0]`` to ``tri_data[399]``, M5, 400, 3.996, 168.348
+   north, ``quad_valid``, M5, 1, 169.308, 169.308
+   north, ``quad_ready``, M5, 1, 170.844, 170.844
+   north, ``quad_data[0]`` to ``quad_data[39]``, M5, 40, 172.332, 231.228
+   north, ``kill_valid``, M5, 1, 232.764, 232.764
+   north, ``kill_tag[0]`` to ``kill_tag[7]``, M5, 8, 234.252, 244.860
+   north, ``kill_lanes[0]`` to ``kill_lanes[3]``, M5, 4, 246.348, 250.908
+   west, ``s_axi_awvalid``, M4, 1, 126.588, 126.588
+   west, ``s_axi_awready``, M4, 1, 125.964, 125.964
+   west, ``s_axi_awaddr[0]`` to ``s_axi_awaddr[11]``, M4, 12, 125.388, 118.668
+   west, ``s_axi_wvalid``, M4, 1, 118.044, 118.044
+   west, ``s_axi_wready``, M4, 1, 117.468, 117.468
+   west, ``s_axi_wdata[0]`` to ``s_axi_wdata[31]``, M4, 32, 116.844, 97.932
+   west, ``s_axi_wstrb[0]`` to ``s_axi_wstrb[3]``, M4, 4, 97.356, 95.532
+   west, ``s_axi_bvalid``, M4, 1, 94.908, 94.908
+   west, ``s_axi_bready``, M4, 1, 94.284, 94.284
+   west, ``s_axi_bresp[0]`` to ``s_axi_bresp[1]``, M4, 2, 93.708, 93.084
+   west, ``s_axi_arvalid``, M4, 1, 92.460, 92.460
+   west, ``s_axi_arready``, M4, 1, 91.884, 91.884
+   west, ``s_axi_araddr[0]`` to ``s_axi_araddr[11]``, M4, 12, 91.260, 84.540
+   west, ``s_axi_rvalid``, M4, 1, 83.916, 83.916
+   west, ``s_axi_rready``, M4, 1, 83.340, 83.340
+   west, ``s_axi_rdata[0]`` to ``s_axi_rdata[31]``, M4, 32, 82.716, 63.852
+   west, ``s_axi_rresp[0]`` to ``s_axi_rresp[1]``, M4, 2, 63.228, 62.604
+   west, ``clk``, M4, 1, 61.980, 61.980
+   west, ``rst_n``, M4, 1, 61.404, 61.404
+   west, ``aclk``, M4, 1, 60.780, 60.780
+   west, ``aresetn``, M4, 1, 60.156, 60.156
+   west, ``scan_en``, M4, 1, 59.580, 59.580
+   west, ``scan_in[0]`` to ``scan_in[15]``, M4, 16, 58.956, 49.836
+   west, ``scan_out[0]`` to ``scan_out[15]``, M4, 16, 49.212, 40.044
 
 .. csv-table:: Supply pins
    :header: net, layer, straps, width (um), run, first (um), last (um)
@@ -379,13 +380,13 @@ The limit on static IR drop inside the block is 2% of the supply on each rail
 (14 mV at 0.70 V), measured from the M9 pins. The budget assumes 2 mW per SRAM
 macro, an estimate, because the register files have no power model beyond a
 typical Liberty view. Sign-off adds these 2 mW to what that Liberty gives for
-the workload (about 6.2 mW a macro in run r04), so its drop rests on about
-8.2 mW a macro, 82.1 mW for the ten. Run r04 reads 2.04% on VDD (open) and
-1.67% on VSS. The block is the only level of this project, so it takes the
-whole 2%. The drop in the core's grid down to the M9 pins comes on top and must
-be budgeted by the integrator.
+the workload (about 6.2 mW a macro in run r05), so its drop rests on about
+8.2 mW a macro, 82.1 mW for the ten. Run r05 reads 1.36% on VDD and 1.42% on
+VSS, and both pass. The block is the only level of this project, so it takes
+the whole 2%. The drop in the core's grid down to the M9 pins comes on top and
+must be budgeted by the integrator.
 
-The power figure, 109.4 mW in run r04, comes from sign-off's power check. Its
+The power figure, 114.6 mW in run r05, comes from sign-off's power check. Its
 activity is that of the sustained workload run of the bench (eight tiles of
 opaque triangles, 990 quads per 1,000 cycles on the RTL), simulated on the
 final netlist without cell delays, with ``clk`` at 0.888 ns and ``aclk`` at
@@ -394,8 +395,8 @@ which the workload fills all but the first 17 ns and the last 67 ns. The
 configuration names no power corner, so the figure is computed at sign-off's
 default, the typical corner (TT, 0.70 V, 25 C), with the extracted parasitics
 and the ``func`` drivers and loads. Glitch power is not counted. Of the total, 82.1 mW is the
-register files' estimate above, and the standard cells take 27.3 mW, of which
-10.1 mW is in the clock network. The IR-drop check uses this figure.
+register files' estimate above, and the standard cells take 32.5 mW, of which
+15.2 mW is in the clock network. The IR-drop check uses this figure.
 
 Scan
 ----
@@ -406,7 +407,7 @@ functional operation. In ``shift`` both clocks run at 10 ns (100 MHz), and the
 clock gates pass the clock. A chain that holds ``aclk`` flops starts with them
 and enters the ``clk`` flops through a lockup latch.
 
-In run r04 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
+In run r05 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
 flops, chains 1 to 3 hold 860 flops and chains 4 to 15 hold 859. A scan flop
 passes its scan input to QN inverted, so a chain with an odd number of flops
 inverts: chains 4 to 15 invert and chains 0 to 3 do not. The scan report of the
@@ -422,6 +423,6 @@ derate the macros by 10% at both corners. Timing through the macros, the hold
 buffers on their inputs and the macros' power are therefore estimates, and the
 memory's views must replace the model before the block's timing can be taken
 as final. No port has its first or last register in a register file, so the
-port arcs of run r04's Liberty views rest on the kit's cells alone, and each
+port arcs of run r05's Liberty views rest on the kit's cells alone, and each
 view says so in its library comment. The block's internal slack does rest on
 the macro model.

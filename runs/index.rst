@@ -165,7 +165,7 @@ decap and taps, plus macros.
      - 13,603 + 2,762 (55.9%)
      - :doc:`r04_frozen_rtl_pass`
    * - r05
-     - see record
+     - 9a61b0c
      - routed, ECO, extracted, whole sign-off (frozen RTL)
      - -68.6
      - -5.4
