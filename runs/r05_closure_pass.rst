@@ -191,8 +191,8 @@ r04, no longer had anything to cover. The figures went to runs/signoff.csv.
      - 32,755 um2 (goal at most 32,800)
 
 Equivalence passed with the split clock gates, so the netlist change of the
-tree stage is proved. The mutant check drew survivors 0, 9, 29 and 95 and
-passed its bars. The project's own checks: four-state and the floorplan check
+tree stage is proved. The mutant check caught 27 of 30 and 19 of 20 (survivors 0, 9, 29 and 95)
+and passed its bars. The project's own checks: four-state and the floorplan check
 pass (the floorplan check with its utilization item on the routed area that
 sizes the outline, see below); the physical check passes utilization (53.4%) and the Vt mix (12.5%
 SLVT) and fails skew and insertion; the scan-shift simulation first failed to
@@ -220,3 +220,19 @@ What is left
 * Clock insertion: the gates at ICGx4 took the latest clk pin from 488.0 to
   413.6 ps and the skew from 162.3 to 86.3 ps. What holds the rest has not
   been analysed in this run.
+
+Release run
+-----------
+
+``signoff run signoff/gunwale_hsr.toml --release -j 8`` on the same database,
+after the pending rows were brought to r05: SIGNOFF FAIL, 27 passed, slack and
+clocks failed (the release bars let no item stay open). Its figures equal
+those above.
+
+Second ECO round (trial)
+------------------------
+
+A second pass of the ECO stage on the ECO database of this run, in a build
+folder of its own with 6 threads, started from the same extracted figures
+(-68.6 ps, hold +4.9 ps). Its setup repair reached -22.0 ps on its own
+estimate, with 49 cells new or resized, 143 Vt swaps and 492 nets rerouted.

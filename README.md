@@ -9,19 +9,24 @@ the survivors to shader launch one quad per cycle. It is one flat ASAP7 block,
 `gunwale_hsr`, with ten two-port SRAM macros, built for 1.125 GHz at SS
 (0.63 V, 100 C).
 
-![Routed layout](doc/images/layout.png)
+![Floorplan of run r05](doc/images/layout.png)
 
-*Routed layout of run r04 (commit e87053b): the depth banks in four facing
-pairs on the south edge, the scoreboard in the south-east corner, the output
-queue on the east edge, and `hiz_region` (u_coarse) under the triangle pins.
-Drawn by `make picture`.*
+*Run r05: standard cells in blue, the ten SRAM macros in orange (eight depth
+and stencil banks in four facing pairs on the south edge, the scoreboard tags
+in the south-east corner, the output queue on the east edge), `hiz_region`
+(u_coarse) outlined in red under the triangle pins, and each pin group with its
+pin count. Drawn by `make picture` from the final database.*
 
-**Status: not signed off.** The frozen RTL has been taken through every
-stage to GDS and the hand-off views, and the whole sign-off has run on it
-(run r04). Setup at SS misses by 341 ps, and hold, slew, clock and IR drop
-(VDD 2.04%) items are open; every open item stands in `signoff/pending` with its figure. The
-first full pass (run r02, the RTL before freeze) missed setup by 114 ps but
-failed IR drop and DRC at the power grid, which r04 fixes.
+**Status: not signed off.** Run r05 took the frozen RTL through every stage
+to GDS, the ECO stage and the whole sign-off (`make signoff
+SIGNOFF_FLAGS=--record`, ending SIGNOFF FAIL). Hold, slew, capacitance, IR drop,
+DRC, LVS, equivalence, the bench, coverage and mutants pass. Two items are
+open and stand in `signoff/pending`: setup at SS misses by 68.6 ps in the
+coarse setup stage's plane chain, and 76 of 863 port registers lie more than
+44 ps from the mean clock arrival. The project's own clock figures (skew
+86.3 ps against 60, latest clock pin 413.6 ps against 400) also miss. The
+three other failures of that run were pending rows written for r04 whose items
+now pass; the rows are removed. `runs/r05_closure_pass.rst` has the run.
 
 **RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a review
@@ -30,57 +35,65 @@ or a failing test. The two changes after run r02 that led to the freeze
 
 ## Targets and results
 
+Figures are from run r05 unless the row says otherwise. "sign-off" is the
+`signoff` command's run on the r05 database; timing is extracted.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -341.2 ps, TNS -168.2 ns (extracted, SS) | r04 sign-off |
-| AXI clock | 562.5 MHz, synchronous 2:1 | met (worst aclk path +137.6 ps) | r04 sign-off |
-| hold | 8 ps uncertainty | -14.2 ps at SS (one scan input), -4.4 ps at FF (18 endpoints) | r04 sign-off |
+| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -68.6 ps, TNS -5.4 ns, 326 of 29,487 endpoints (miss) | r05 sign-off |
+| AXI clock | 562.5 MHz, synchronous 2:1 | met | r05 sign-off |
+| hold | 8 ps uncertainty | met at every corner, +4.9 ps at FF | r05 sign-off |
+| slew, capacitance | 320 ps at SS | met | r05 sign-off |
 | sustained quad rate | at least 900 permille | 990 permille | bench, workload run |
-| bench | every run passes | 12 of 12 on RTL; gatesim on the synthesized and final netlists pass | r04 sign-off |
-| coverage | 90% of lines and branches, in CI from freeze | 99.9% and 99.7% | r04 sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | r04 sign-off |
-| utilization | 53% on the routed database | 55.9% (13,602.6 um2 of cells and 2,762.1 um2 of macros over 29,262.6 um2) | r04 |
-| outline | 2:1 | core 241.92 x 120.96 um | r04 |
-| SLVT share | at most 32% of cells | 9.5% of cells | r04, `make check-physical` |
-| cells | about 48,000 planned | 78,998 logic cells at synthesis, with 32 register file entries | r04 |
-| clock skew and insertion | own check: 60 ps, 400 ps | skew 162.3 ps (SS), 108.6 ps (FF); latest register clock pin 488.0 ps (clk, SS), 450.1 ps (aclk, SS): misses | r04, `make check-physical` |
-| port register skew, clock slew | sign-off | 2 of 861 port registers over 44 ps (+89.3 ps at SS); 106 register clock pins over 60 ps of slew at TT (93.9 ps) | r04 sign-off |
-| scan | 16 chains within 5% | 16 chains of 859 to 860 flops; shift simulation passes on the final netlist | r04 |
-| reset, four-state | no unknown control output | passes | r04 RTL, `make four-state` |
-| floorplan, pins, `hiz_region` | own check | all pass | r04, `make check-floorplan` |
-| IR drop | 2% per rail | VDD 2.04% (miss), VSS within 2%; 3.21% in r02 | r04 sign-off |
-| DRC | no class beyond a stock block's | none beyond stock rules (r02: M6.W.2, V7.M7.EN.1 at the grid) | r04 sign-off |
-| LVS | clean | pass | r04 sign-off |
-| equivalence, RTL match | proved | equiv and rtl pass | r04 sign-off |
+| bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim on the synthesized and final netlists pass | r05 sign-off |
+| coverage | 90% of lines and branches, in CI from freeze | passes | r05 sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; survivors 0, 9, 29, 95 named in `doc/verification.rst` | r05 sign-off |
+| die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | r05 |
+| utilization | 53% on the routed database, own check within 1 point | 53.4% (13,842 um2 of cells and 2,762 um2 of macros over 31,120 um2) | r05, `make check-physical` |
+| outline | 2:1 | core 249.48 x 124.74 um | r05, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 12.5% of cells | r05, `make check-physical` |
+| cells | about 48,000 planned | 83,095 at synthesis, with 32 register file entries | r05 sign-off |
+| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 86.3 ps (SS), 65.5 ps (FF); latest clock pin 413.6 ps (clk), 442.1 ps (aclk) at SS: misses | r05, `make check-physical` |
+| port register skew | sign-off: within 44 ps of the mean | 76 of 863 over at SS (+55.1 ps), 74 at TT, 25 at FF (miss) | r05 sign-off |
+| register clock pin slew | sign-off: 60 ps at TT | met | r05 sign-off |
+| hold cells | own report | 8,256 HB1xp67 and HB2xp67, 601.9 um2, 42 on paths with less than 50 ps of setup slack | r05 finish |
+| scan | 16 chains within 5% | 16 chains of 859 to 860 flops | r05, `make check-floorplan` |
+| reset, four-state | no unknown control output | passes | `make four-state` |
+| floorplan, pins, `hiz_region` | own check | all pass | r05, `make check-floorplan` |
+| IR drop | 2% per rail | met on VDD and VSS (r04: VDD 2.04%) | r05 sign-off |
+| DRC | no class beyond a stock block's | none beyond stock rules | r05 sign-off |
+| LVS | clean | pass | r05 sign-off |
+| equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | r05 sign-off |
+| power | reported | 114.6 mW at TT with the activity of the workload run on the final netlist | r05 sign-off |
 
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
-their timing is an estimate. `runs/index.rst` lists every run with its
-record; `runs/signoff.csv` holds the figures of the recorded sign-off run (r02).
-Run r04 placed with 7 threads, built the clock tree with 10 and routed with 12.
-The route stage is stamped with its thread count, because runs repeat exactly
-only at a fixed count, so `make` with another NUM_THREADS routes again and its
-figures can differ from r04's.
+their timing is an estimate. `runs/index.rst` lists every run with its record,
+and `runs/signoff.csv` holds the figures of run r05. Every stage runs with
+8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp), because
+runs repeat exactly only at a fixed count.
 
 ## Using it
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout and Python 3.11 with pytest. The ASAP7 platform is read from
+KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and Python 3.11 with pytest. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
 | `make model` | regenerates the bench cases in `tests/cases` from the reference model |
 | `make model-test` | runs the model's own tests |
-| `make bench` | lint-free RTL and the twelve bench runs, through `signoff --only lock,design,bench` |
+| `make bench` | lint-free RTL and the twelve bench runs (with the concurrent and reset_min cases), through `signoff --only lock,design,bench` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each restarting from its checkpoint in `build/flow` |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the project's floorplan and scan check on the placed database |
 | `make four-state`, `scan-shift`, `check-physical` | the project's own checks for what sign-off does not measure |
-| `make cts`, `route`, `finish`, `views` | the back half of the flow and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) |
+| `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database, and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
-| `make signoff` | every stage to the views, then the sign-off command and the project's own checks |
+| `make signoff` | every stage to the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make formal` | the equivalence proof of mutant survivor 0 and its control mutant |
+| `make hazard-carry` | the HAZARD_CYCLES carry case, about seven minutes, outside CI |
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -94,3 +107,33 @@ The test command, which CI runs through `.ci/run`, is:
 - `doc/verification.rst`: the bench runs and the vector format
 - `doc/integration.rst`: notes for the shader-core integrator
 - `runs/index.rst`: the table of flow runs and their records
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section, with the hand-off views
+built by `make views` from the final database of run r05 (flow of commit
+9a61b0c). The block is **not signed off**.
+
+Both sign-off runs were made on the build of run r05, not from a clean
+checkout: the stages up to the ECO had already run from the same flow commit,
+and `make signoff` went on from the finishing stage.
+
+| command | result |
+|---|---|
+| `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF FAIL: 24 passed; open: slack, clocks; failed: ir, electrical, record (pending rows written for r04 whose items now pass, since removed). Own checks: four-state passes, scan shift failed to compile for want of an ICGx4 model (fixed, then 16 of 16 chains pass), physical check fails skew and insertion, floorplan check failed its old placed-utilization item (replaced, then all pass) |
+| `signoff run signoff/gunwale_hsr.toml --release -j 8` | SIGNOFF FAIL: 27 passed; failed: slack, clocks |
+
+Open items, each in `signoff/pending` with its figure:
+
+- setup at SS: -68.6 ps, 326 endpoints, TNS -5.4 ns, in the coarse setup
+  stage's plane chain, where the data path alone misses by 21.4 ps;
+- port register skew: 76 of 863 port registers more than 44 ps from the mean
+  clock arrival at SS (worst +55.1 ps, `u_tri_in.main_data[66]_reg`);
+- the project's own clock goals: clk skew 86.3 ps at SS and 65.5 ps at FF,
+  aclk 61.4 ps at SS, against 60 ps; latest register clock pin 413.6 ps (clk)
+  and 442.1 ps (aclk) at SS, against 400 ps;
+- mutant survivor 95 rests on an argument and is not proved, survivor 29 has
+  neither a catching test nor a proof of ours, and survivor 9 is caught only
+  by `make hazard-carry`, outside the sign-off bench;
+- the flow and sign-off have not been repeated from a clean checkout at this
+  commit.
