@@ -213,8 +213,9 @@ What is left
   RTL change that the freeze rule allows there, or a useful-skew goal for the
   chain's capture registers in the tree stage.
 * The ECO stage's repair runs on extracted parasitics, but its timing of the
-  nets it changes is an estimate; one more extract-and-repair round would
-  take back part of the gap between its -26.4 ps and the -68.6 ps extracted.
+  nets it changes is an estimate, and its detailed route reroutes from every
+  guide: its -26.4 ps came out at -68.6 ps extracted. A second round (trial
+  below) moved WNS by 1.0 ps.
 * Port registers of the triangle input's main entry sit up to 55.1 ps after
   the mean at SS. Their gate copies have not yet been traced in this run.
 * Clock insertion: the gates at ICGx4 took the latest clk pin from 488.0 to
@@ -236,3 +237,9 @@ A second pass of the ECO stage on the ECO database of this run, in a build
 folder of its own with 6 threads, started from the same extracted figures
 (-68.6 ps, hold +4.9 ps). Its setup repair reached -22.0 ps on its own
 estimate, with 49 cells new or resized, 143 Vt swaps and 492 nets rerouted.
+Its detailed route ended with 0 violations. Extracted again (the stage's first
+session, on a copy), the result read setup -67.6 ps, TNS -2.2 ns at SS and
+hold +5.3 ps at FF: a second round took 3.2 ns of TNS but 1.0 ps of WNS. The
+worst path does not yield to sizing and Vt swaps, which points again at the
+plane chain's logic depth and the skew between its launch and capture
+registers. The trial is not part of the flow or of the released database.
