@@ -51,7 +51,6 @@ ci:
 	$(PYTHON) -m pytest -q model/test_model.py
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) four-state
-	$(MAKE) setup-stages
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -86,12 +85,6 @@ hazard-carry:
 	$(HAZARD_CARRY_DIR)/obj/bench +test=hazard_carry +max_cycles=30000000 > $(HAZARD_CARRY_DIR)/simulation.log 2>&1; \
 	grep -E '^(bench|BENCH)' $(HAZARD_CARRY_DIR)/simulation.log; \
 	grep -q '^BENCH PASS' $(HAZARD_CARRY_DIR)/simulation.log && ! grep -qE '^BENCH FAIL|%Error' $(HAZARD_CARRY_DIR)/simulation.log
-
-# COARSE SETUP STAGES
-# The rebalanced coarse setup stage against its frozen form, as combinational functions (about 10 s).
-.PHONY: setup-stages
-setup-stages:
-	tests/formal/setup_stages.sh
 
 # MUTANT EQUIVALENCE
 .PHONY: formal

@@ -54,77 +54,26 @@ module hsr_coarse_setup
   assign in_box.ymax = in_data[318:314];
   assign in_attr = in_cmd == CMD_TILE_START ? attr_t'(in_data[33:0]) : attr_t'(in_data[377:319]);
 
-  // STAGE 1: PLANE PRODUCTS, PLANE OFFSETS AND CORNER VALUES
-  // The stage holds the two products of the plane at the tile origin, the offsets from that plane to its
-  // bounds over block (0, 0), and the edge values at the block's and the quad's corners. Stage 2 only sums
-  // the plane terms. Run r05 missed setup at SS with the corner values in stage 2, behind the top-left
-  // compare and the sign selects of edge 0 (u_coarse.u_setup.first_b[15]_reg to out_triangle[412]_reg,
-  // -68.6 ps), and with the plane's sum in stage 1, behind the multiply (u_tri_in.main_data[293]_reg to
-  // first_plane[39]_reg, -55.2 ps).
+  // STAGE 1: PLANE AT THE TILE ORIGIN
   // Reference sample in half pixels is 2*xr + 1 - sr, which is {xr, !sr}.
   logic [5:0]         reference_hx;
   logic [5:0]         reference_hy;
   logic signed [38:0] product_x;
   logic signed [38:0] product_y;
+  logic signed [39:0] origin_plane;
 
   assign reference_hx = {in_xr, !in_sr};
   assign reference_hy = {in_yr, !in_sr};
   assign product_x = 39'(signed'(in_dzdx)) * 39'(signed'({1'b0, reference_hx}));
   assign product_y = 39'(signed'(in_dzdy)) * 39'(signed'({1'b0, reference_hy}));
+  assign origin_plane = signed'({7'b0, in_z0, 1'b0}) - 40'(product_x) - 40'(product_y);
 
-  // Plane spans of a block, and the offsets from the origin plane to the smallest value over the block's
-  // sample box and to the largest plus 511. Each offset lies within 14 * (2^31 - 1) + 511 of zero, so 37 bits
-  // hold it and the 40-bit sums in stage 2 equal those over the spans.
+  // plane spans of a block
   logic signed [34:0] in_span_x;
   logic signed [34:0] in_span_y;
-  logic signed [36:0] in_offset_min;
-  logic signed [36:0] in_offset_up;
 
   assign in_span_x = (35'(signed'(in_dzdx)) <<< 3) - 35'(signed'(in_dzdx));
   assign in_span_y = (35'(signed'(in_dzdy)) <<< 3) - 35'(signed'(in_dzdy));
-  assign in_offset_min = (in_dzdx[31] ? 37'(in_span_x) : 37'sd0) + (in_dzdy[31] ? 37'(in_span_y) : 37'sd0);
-  assign in_offset_up = (in_dzdx[31] || in_dzdx == 32'd0 ? 37'sd0 : 37'(in_span_x)) +
-    (in_dzdy[31] || in_dzdy == 32'd0 ? 37'sd0 : 37'(in_span_y)) + 37'sd511;
-
-  // Corner values. Block (0, 0) has sample corners 4 and 60 in sixteenths and 0 and 7 in half pixels.
-  // Quad (0, 0) has sample corners 4 and 28.
-  logic [2:0]       top_left;
-  logic [2:0][33:0] in_edge_max;
-  logic [2:0][33:0] in_edge_min;
-  logic [2:0][33:0] in_edge_base;
-  logic [2:0][33:0] in_edge_quad_max;
-
-  always_comb begin
-    for (int e = 0; e < 3; e++) begin
-      logic signed [33:0] a;
-      logic signed [33:0] b;
-      logic signed [33:0] c;
-      logic signed [33:0] a_near;
-      logic signed [33:0] a_far;
-      logic signed [33:0] b_near;
-      logic signed [33:0] b_far;
-      logic signed [33:0] a_quad;
-      logic signed [33:0] b_quad;
-      logic signed [33:0] bias;
-
-      a = 34'(signed'(in_a[e]));
-      b = 34'(signed'(in_b[e]));
-      c = 34'(signed'(in_c[e]));
-      a_near = a <<< 2;
-      a_far = (a <<< 6) - (a <<< 2);
-      b_near = b <<< 2;
-      b_far = (b <<< 6) - (b <<< 2);
-      a_quad = (a <<< 5) - (a <<< 2);
-      b_quad = (b <<< 5) - (b <<< 2);
-      top_left[e] = a > 0 || (a == 0 && b > 0);
-      bias = top_left[e] ? 34'sd0 : -34'sd1;
-
-      in_edge_max[e] = c + (a < 0 ? a_near : a_far) + (b < 0 ? b_near : b_far);
-      in_edge_min[e] = c + (a < 0 ? a_far : a_near) + (b < 0 ? b_far : b_near);
-      in_edge_base[e] = c + bias + a_near + b_near;
-      in_edge_quad_max[e] = c + bias + (a < 0 ? a_near : a_quad) + (b < 0 ? b_near : b_quad);
-    end
-  end
 
   logic             first_valid;
   logic             first_load;
@@ -139,17 +88,12 @@ module hsr_coarse_setup
   logic [1:0]       first_cmd;
   logic [2:0][15:0] first_a;
   logic [2:0][15:0] first_b;
-  logic [2:0][33:0] first_edge_max;
-  logic [2:0][33:0] first_edge_min;
-  logic [2:0][33:0] first_edge_base;
-  logic [2:0][33:0] first_edge_quad_max;
-  logic [31:0]      first_z0;
-  logic [38:0]      first_product_x;
-  logic [38:0]      first_product_y;
-  logic [36:0]      first_offset_min;
-  logic [36:0]      first_offset_up;
+  logic [2:0][31:0] first_c;
+  logic [39:0]      first_plane;
   logic [31:0]      first_dzdx;
   logic [31:0]      first_dzdy;
+  logic [34:0]      first_span_x;
+  logic [34:0]      first_span_y;
   box_t             first_box;
   attr_t            first_attr;
 
@@ -168,45 +112,81 @@ module hsr_coarse_setup
       first_cmd <= in_cmd;
       first_a <= in_a;
       first_b <= in_b;
-      first_edge_max <= in_edge_max;
-      first_edge_min <= in_edge_min;
-      first_edge_base <= in_edge_base;
-      first_edge_quad_max <= in_edge_quad_max;
-      first_z0 <= in_z0;
-      first_product_x <= product_x;
-      first_product_y <= product_y;
-      first_offset_min <= in_offset_min;
-      first_offset_up <= in_offset_up;
+      first_c <= in_c;
+      first_plane <= origin_plane;
       first_dzdx <= in_dzdx;
       first_dzdy <= in_dzdy;
+      first_span_x <= in_span_x;
+      first_span_y <= in_span_y;
       first_box <= in_box;
       first_attr <= in_attr;
     end
   end
 
-  // STAGE 2: PLANE SUMS
-  // Each output sums its own terms, so that synthesis builds one carry-save tree and one carry-propagate adder
-  // for it, with no adder in series.
+  // STAGE 2: CORNER VALUES
+  // Block (0, 0) has sample corners 4 and 60 in sixteenths and 0 and 7 in half pixels.
+  // Quad (0, 0) has sample corners 4 and 28.
   coarse_triangle_t setup;
   ds_state_t        state;
-  logic signed [39:0] origin_twice_z0;
-  logic signed [39:0] px;
-  logic signed [39:0] py;
+  logic [2:0]       top_left;
+  logic [2:0][33:0] edge_max;
+  logic [2:0][33:0] edge_min;
+  logic [2:0][33:0] edge_base;
+  logic [2:0][33:0] edge_quad_max;
 
   assign state = first_attr.triangle.state;
-  assign origin_twice_z0 = signed'({7'b0, first_z0, 1'b0});
-  assign px = 40'(signed'(first_product_x));
-  assign py = 40'(signed'(first_product_y));
 
-  assign setup.edge_max = first_edge_max;
-  assign setup.edge_min = first_edge_min;
-  assign setup.fine.edge_base = first_edge_base;
-  assign setup.fine.edge_quad_max = first_edge_quad_max;
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      logic signed [33:0] a;
+      logic signed [33:0] b;
+      logic signed [33:0] c;
+      logic signed [33:0] a_near;
+      logic signed [33:0] a_far;
+      logic signed [33:0] b_near;
+      logic signed [33:0] b_far;
+      logic signed [33:0] a_quad;
+      logic signed [33:0] b_quad;
+      logic signed [33:0] bias;
+
+      a = 34'(signed'(first_a[e]));
+      b = 34'(signed'(first_b[e]));
+      c = 34'(signed'(first_c[e]));
+      a_near = a <<< 2;
+      a_far = (a <<< 6) - (a <<< 2);
+      b_near = b <<< 2;
+      b_far = (b <<< 6) - (b <<< 2);
+      a_quad = (a <<< 5) - (a <<< 2);
+      b_quad = (b <<< 5) - (b <<< 2);
+      top_left[e] = a > 0 || (a == 0 && b > 0);
+      bias = top_left[e] ? 34'sd0 : -34'sd1;
+
+      edge_max[e] = c + (a < 0 ? a_near : a_far) + (b < 0 ? b_near : b_far);
+      edge_min[e] = c + (a < 0 ? a_far : a_near) + (b < 0 ? b_far : b_near);
+      edge_base[e] = c + bias + a_near + b_near;
+      edge_quad_max[e] = c + bias + (a < 0 ? a_near : a_quad) + (b < 0 ? b_near : b_quad);
+    end
+  end
+
+  logic signed [39:0] dzdx;
+  logic signed [39:0] dzdy;
+  logic signed [39:0] span_x;
+  logic signed [39:0] span_y;
+
+  assign dzdx = 40'(signed'(first_dzdx));
+  assign dzdy = 40'(signed'(first_dzdy));
+  assign span_x = 40'(signed'(first_span_x));
+  assign span_y = 40'(signed'(first_span_y));
+
+  assign setup.edge_max = edge_max;
+  assign setup.edge_min = edge_min;
+  assign setup.fine.edge_base = edge_base;
+  assign setup.fine.edge_quad_max = edge_quad_max;
   assign setup.cmd = first_cmd;
   assign setup.empty = first_cmd == CMD_TRIANGLE && (first_box.xmin > first_box.xmax || first_box.ymin > first_box.ymax);
-  assign setup.plane_min = origin_twice_z0 - px - py + 40'(signed'(first_offset_min));
-  assign setup.plane_up = origin_twice_z0 - px - py + 40'(signed'(first_offset_up));
-  assign setup.fine.plane_base = origin_twice_z0 - px - py + 40'sd256;
+  assign setup.plane_min = signed'(first_plane) + (dzdx < 0 ? span_x : 40'sd0) + (dzdy < 0 ? span_y : 40'sd0);
+  assign setup.plane_up = signed'(first_plane) + (dzdx > 0 ? span_x : 40'sd0) + (dzdy > 0 ? span_y : 40'sd0) + 40'sd511;
+  assign setup.fine.plane_base = signed'(first_plane) + 40'sd256;
   assign setup.fine.edge_a = first_a;
   assign setup.fine.edge_b = first_b;
   assign setup.fine.dzdx = first_dzdx;
