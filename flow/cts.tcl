@@ -148,6 +148,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
+# A buffer on the clock net, whatever placed it: the tree builder's clock buffers, and also the wire buffers
+# (BUFx24 and others) that its long-wire repair inserts. In run r05 the walk below followed only the tree
+# builder's buffer list, so it stopped at one such buffer (wire13308) and never saw the eight leaves behind it:
+# the triangle input's main entry at the left edge, whose 140 registers stayed about 60 ps late at every stage.
+proc is_clock_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {[string match BUF* [$master getName]] && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
 # The buffers and nets below a source net, as lists of leaf nets (those that reach a sink) and trunk nets.
 proc clock_tree_nets {root} {
   set leaves {}
@@ -163,7 +172,7 @@ proc clock_tree_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer]} {
+      if {[is_clock_buffer $inst]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -325,7 +334,7 @@ proc tree_sink_arrival {net} {
         continue
       }
       set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {[[$inst getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer $::clock_balance_buffer]} {
+      if {[is_clock_buffer $inst]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
