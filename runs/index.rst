@@ -174,3 +174,13 @@ decap and taps, plus macros.
      - 0 from the router; sign-off DRC: none beyond stock rules
      - 13,842 + 2,762 (53.4%)
      - :doc:`r05_closure_pass`
+   * - t06
+     - 4139502
+     - placement of an RTL trial (stopped, taken back in 6336315)
+     - -83.1 (40 ps extra)
+     - -6.1
+     - +11.9
+     - not run
+     - not routed
+     - 12,925 + 2,762
+     - :doc:`t06_setup_trials`
