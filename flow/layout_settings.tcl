@@ -84,12 +84,11 @@ set cut_pitch_m8_m9 0.114
 # PLACEMENT
 set place_density 0.62
 set place_pad_sites 1
-# Placement times every path against this much extra clock uncertainty, which stands for the skew, the hold
-# cells and the routed wires that come later. It is taken off again before the tree is built. Run r05 placed
-# at +8.7 ps against 40 ps and routed at -68.6 ps, so its worst paths lost about 117 ps after placement; the
-# coarse setup stage's paths there run through nets of up to 92 um across the top of the core (place11740,
-# 12 loads), which repair buffers most cheaply at placement.
-set place_skew_allowance 80 ;# ps
+# Placement times every path against this much extra clock uncertainty, which stands for the skew and the
+# hold cells that the tree and its repair add later. It is taken off again before the tree is built. Run r06
+# placed against 80 ps: the timing-driven placement and its repair then left -11.0 ps against the
+# specification's uncertainty (r05, with 40: +8.7 ps) and -115.2 ps after the tree (r05: -64.9 ps).
+set place_skew_allowance 40 ;# ps
 set slew_margin 10 ;# percent, held by every electrical repair
 set cap_margin 10 ;# percent
 
