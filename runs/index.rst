@@ -184,3 +184,13 @@ decap and taps, plus macros.
      - not routed
      - 12,925 + 2,762
      - :doc:`t06_setup_trials`
+   * - r06
+     - f4082f9
+     - clock tree (clean checkout, stopped)
+     - -115.2
+     - -14.2
+     - -30.1 (FF)
+     - not run
+     - not routed
+     - 12,756 + 2,762 placed
+     - :doc:`r06_placement_allowance`

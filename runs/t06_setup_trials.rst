@@ -121,8 +121,9 @@ Read from the r05 final database with its SS parasitics:
   for ``out_triangle`` moves the miss to the next stage.
 * 694 signal nets have a pin bounding box over 60 um, 138 over 100 um.
 
-Run r06 therefore places against 80 ps of extra uncertainty in place of 40, so
-that the placement repair buffers these nets while it is cheap.
+Run r06 therefore placed against 80 ps of extra uncertainty in place of 40, so
+that the placement repair would buffer these nets while it is cheap. It did
+not: see :doc:`r06_placement_allowance`.
 
 Late port registers
 -------------------
@@ -142,4 +143,5 @@ Replayed on the r05 tree database with the walk changed to follow every
 buffer, ``clkbuf_leaf_7_clk_regs`` and ``clkbuf_leaf_5_clk_regs`` become
 candidates, 49.0 and 48.4 ps late, each with a trunk net within 9 to 21 um
 that brings it within 2 to 5 ps of its goal. The change is in commit f4082f9
-with the placement allowance; run r06 is the first with both.
+with the placement allowance, and stays after the allowance went back to
+40 ps (26a3931).
