@@ -20,9 +20,11 @@ failures=0
 # ONE CHECK
 # Copies the RTL, applies one edit to one line, and proves every signal that the two designs share
 # by name equal, except those named in the blacklist. The check fails when the outcome is not the
-# expected one, so a mutant that changes a port must come out different.
+# expected one, so a mutant that changes a port must come out different. A cut wire loses its driver
+# and becomes an input that both designs share, and a check may give its own step counts.
 check() {
   local name=$1 expect=$2 harness=$3 tops=$4 file=$5 line=$6 original=$7 mutated=$8 blacklist=$9
+  local cut=${10:-} steps=${11:-$steps} seq=${12:-$seq}
   local folder=$out/$name
   local script=$folder/equiv.ys
   local text
@@ -65,6 +67,10 @@ EOF
       echo "hierarchy -top $harness"
       echo "proc"
       echo "flatten"
+      if [[ -n $cut ]]; then
+        echo "expose -input w:$cut"
+        echo "memory -nomap"
+      fi
       echo "clk2fflogic"
       echo "opt_clean"
       echo "rename $harness $side"
@@ -113,10 +119,21 @@ EOF
 check lane_read_enable equivalent lane_harness hsr_zs_lane rtl/hsr_zs_lane.sv 113 \
   "stage0_valid && !stage0_half" "1'b1 && !stage0_half" lane_read.blacklist
 
+# The tag array's read data is cut, which covers every word that it can return and leaves no array for
+# equiv_make. The induction closes at ten steps and not at eight, so twelve steps are checked from zeros,
+# enough for the control below to show its difference.
+check scoreboard_bypass equivalent scoreboard_harness hsr_scoreboard rtl/hsr_scoreboard.sv 165 \
+  "update_qx == stage1_qx" "1'b0" scoreboard_bypass.blacklist u_scoreboard.read_data 12 10
+
 # CONTROL
 # A swapped bank select in the same lane changes sample_pass, so the check must find it different.
 check lane_bank_select different lane_harness hsr_zs_lane rtl/hsr_zs_lane.sv 146 \
   "(stage1_half ? high_read_data" "(!stage1_half ? high_read_data" lane_read.blacklist
+
+# The same term on the stored branch stops every kill that does not take the bypass, so the check must
+# find it different.
+check scoreboard_stored_position different scoreboard_harness hsr_scoreboard rtl/hsr_scoreboard.sv 167 \
+  "history_qx[slot] == stage1_qx" "1'b0" scoreboard_bypass.blacklist u_scoreboard.read_data 12 10
 
 if [[ $failures -gt 0 ]]; then
   echo "formal: $failures failed"

@@ -92,7 +92,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 | `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database, and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | every stage to the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make formal` | the equivalence proof of mutant survivor 0 and its control mutant |
+| `make formal` | the equivalence proofs of mutant survivors 0 and 29 with their control mutants, about 19 minutes |
 | `make hazard-carry` | the HAZARD_CYCLES carry case, about seven minutes, outside CI |
 
 The test command, which CI runs through `.ci/run`, is:
