@@ -165,7 +165,46 @@ foreach name [dict keys $changed] {
 }
 utl::report "ECO: [dict size $changed] cells new or resized, $swapped Vt swaps in place, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a pin whose net it was not asked to
+# route: run r07 stopped so in its second optimization pass on the SI pins of two scan flops. The pins are read
+# from this stage's own log, every net on their cells loses its wires too, and the router runs again, at most
+# twice more. A failure with no such pin in the log stops the stage.
+set route_attempt 0
+while {[catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1} route_error]} {
+  incr route_attempt
+  set log_file $build_dir/logs/6_eco.log
+  set pins {}
+  if {[file exists $log_file]} {
+    set log [open $log_file]
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+      dict set pins $pin 1
+    }
+    close $log
+  }
+  if {$route_attempt > 2 || ![string match *DRT-1231* $route_error] || ![dict size $pins]} {
+    error "ECO detailed route failed: $route_error"
+  }
+  set freed 0
+  foreach pin [dict keys $pins] {
+    set cell_name [file dirname $pin]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
+        incr freed
+      }
+    }
+  }
+  utl::report "ECO: detailed route stopped on [dict size $pins] pins without access point; $freed more nets lose their wires, attempt [expr {$route_attempt + 1}]"
+}
 write_db $build_dir/6_eco.odb
 
 # REPORTS
