@@ -194,3 +194,13 @@ decap and taps, plus macros.
      - not routed
      - 12,756 + 2,762 placed
      - :doc:`r06_placement_allowance`
+   * - r07
+     - 26a3931
+     - routed, extracted (clean checkout); ECO stopped (DRT-1231)
+     - -119.7
+     - -74.2
+     - -6.2 (FF)
+     - 0
+     - 0 from the router
+     - 13,976 + 2,762 (routed)
+     - :doc:`r07_clean_checkout`
