@@ -11,8 +11,10 @@ and east edges have no pins. The ports and their behaviour are specified in
 gunwale-hsr interface.
 
 The figures in these notes come from run r05, which is not signed off. Setup
-at SS misses by 68.6 ps on 326 endpoints, all in the coarse setup stage's plane
-chain, and 76 of the 863 port registers are more than 44 ps from the mean clock
+at SS misses by 68.6 ps on 326 endpoints: the worst paths lie in the coarse
+setup stage's plane chain, and of the 326 endpoints 138 are in the coarse setup
+stage, 118 in the depth register file (``u_coarse.u_hiz``), 14 in the triangle
+input's main entry and about 17 in the fine rasterizer, the rest elsewhere. 76 of the 863 port registers are more than 44 ps from the mean clock
 arrival at SS. Hold, slew, IR drop, DRC, LVS and equivalence pass in sign-off.
 The views are made from it so that integration can start, and are
 made again from the run that is handed off.
@@ -155,7 +157,7 @@ at its port so that both clocks reach their registers at about the same time.
 
 The figures are those of ``make check-physical`` on run r05, and the means are
 the arrivals that sign-off counts the port budgets from. The ``clk`` spread
-(86.3 ps at SS, 65.4 ps at FF) misses the block's own skew goal of 60 ps at
+(86.3 ps at SS, 65.5 ps at FF) misses the block's own skew goal of 60 ps at
 both corners, and the ``aclk`` spread misses it at SS (61.4 ps). The latest pin
 of both clocks is over the 400 ps insertion goal at SS. These are open items.
 The Liberty views carry the tree as minimum and maximum clock-tree-path arcs on

@@ -21,12 +21,25 @@ pin count. Drawn by `make picture` from the final database.*
 to GDS, the ECO stage and the whole sign-off (`make signoff
 SIGNOFF_FLAGS=--record`, ending SIGNOFF FAIL). Hold, slew, capacitance, IR drop,
 DRC, LVS, equivalence, the bench, coverage and mutants pass. Two items are
-open and stand in `signoff/pending`: setup at SS misses by 68.6 ps in the
-coarse setup stage's plane chain, and 76 of 863 port registers lie more than
+open and stand in `signoff/pending`: setup at SS misses by 68.6 ps, its worst
+paths in the coarse setup stage's plane chain, and 76 of 863 port registers lie more than
 44 ps from the mean clock arrival. The project's own clock figures (skew
 86.3 ps against 60, latest clock pin 413.6 ps against 400) also miss. The
 three other failures of that run were pending rows written for r04 whose items
 now pass; the rows are removed. `runs/r05_closure_pass.rst` has the run.
+
+**After r05.** Three more attempts on the two open items are recorded, none
+with a whole sign-off: an RTL change that moved the coarse setup stage's
+corner values into its first stage, which placed at -83.1 ps and was taken
+back, and a comparison of synthesis settings for that stage
+(`runs/t06_setup_trials.rst`); run r06, placement against 80 ps of extra
+uncertainty, which placed at -11.0 ps and was stopped after the tree
+(`runs/r06_placement_allowance.rst`); and run r07, `make signoff` from a clean
+checkout with the tree stage's walk through wire buffers, which brought the
+port registers within 21.6 ps of their mean after the tree but routed at
+-119.7 ps and stopped in the ECO stage's detailed route on DRT-1231
+(`runs/r07_clean_checkout.rst`). The figures below are therefore still those
+of r05, the last run with a whole sign-off.
 
 **RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a review
@@ -47,7 +60,7 @@ Figures are from run r05 unless the row says otherwise. "sign-off" is the
 | sustained quad rate | at least 900 permille | 990 permille | bench, workload run |
 | bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim on the synthesized and final netlists pass | r05 sign-off |
 | coverage | 90% of lines and branches, in CI from freeze | passes | r05 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; survivors 0, 9, 29, 95 named in `doc/verification.rst` | r05 sign-off |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; survivors 0, 9, 29, 95 named in `doc/verification.rst`; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | r05 sign-off; `make formal` |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | r05 |
 | utilization | 53% on the routed database, own check within 1 point | 53.4% (13,842 um2 of cells and 2,762 um2 of macros over 31,120 um2) | r05, `make check-physical` |
 | outline | 2:1 | core 249.48 x 124.74 um | r05, `make check-floorplan` |
@@ -125,15 +138,22 @@ and `make signoff` went on from the finishing stage.
 
 Open items, each in `signoff/pending` with its figure:
 
-- setup at SS: -68.6 ps, 326 endpoints, TNS -5.4 ns, in the coarse setup
-  stage's plane chain, where the data path alone misses by 21.4 ps;
+- setup at SS: -68.6 ps, 326 endpoints, TNS -5.4 ns, the worst paths in the
+  coarse setup stage's plane chain, where the data path alone misses by
+  21.4 ps;
 - port register skew: 76 of 863 port registers more than 44 ps from the mean
   clock arrival at SS (worst +55.1 ps, `u_tri_in.main_data[66]_reg`);
 - the project's own clock goals: clk skew 86.3 ps at SS and 65.5 ps at FF,
   aclk 61.4 ps at SS, against 60 ps; latest register clock pin 413.6 ps (clk)
   and 442.1 ps (aclk) at SS, against 400 ps;
-- mutant survivor 95 rests on an argument and is not proved, survivor 29 has
-  neither a catching test nor a proof of ours, and survivor 9 is caught only
-  by `make hazard-carry`, outside the sign-off bench;
-- the flow and sign-off have not been repeated from a clean checkout at this
-  commit.
+- mutant survivor 95 rests on an argument and is not proved; survivor 29 is
+  proved equivalent by `make formal` under the assumption that the
+  depth/stencil test's same-pixel wait holds, which the sign-off check does not
+  count; survivor 9 is caught only by `make hazard-carry`, outside the sign-off
+  bench;
+- six bench runs still pass when nearly every kill is gone (found with mutant
+  29's control), because they end without an exact compare of missing kills;
+- the flow and sign-off have not been repeated from a clean checkout: run r07
+  (commit 26a3931) stopped in the ECO stage on DRT-1231, and run r07b, which
+  continues that build from the ECO stage with the router retry of cbec89d, is
+  not a clean checkout and had not finished when this section was written.
