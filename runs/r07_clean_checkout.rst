@@ -77,5 +77,13 @@ What r07 shows before it stopped:
 
 Run r07b continues this build from the ECO stage with cbec89d: a clone of that
 commit with r07's build folder copied in, so that the content stamps rerun the
-ECO stage and everything after it. It is not a clean checkout. It was still
-running when this record was written.
+ECO stage and everything after it. It is not a clean checkout. Its ECO stage
+made the same changes as r07's (577 cells new or resized, 1,832 Vt swaps), hit
+DRT-1231 on the same two pins, took the wires off 10 more nets and ran the
+router again in the same session. That second detailed route did not
+converge: it stayed at 415 violations, nearly all shorts, from its 60th to its
+64th optimization pass and ended with them (``router DRC violations 415`` in
+the stage report). The retry in the same session therefore does not serve; a
+retry from a new session or a fresh guide set is still to be tried. r07b went
+on to the finishing stage with those violations, so its database cannot pass
+sign-off DRC.

@@ -156,4 +156,5 @@ Open items, each in `signoff/pending` with its figure:
 - the flow and sign-off have not been repeated from a clean checkout: run r07
   (commit 26a3931) stopped in the ECO stage on DRT-1231, and run r07b, which
   continues that build from the ECO stage with the router retry of cbec89d, is
-  not a clean checkout and had not finished when this section was written.
+  not a clean checkout, and its retried detailed route ended with 415
+  violations (mostly shorts), so its database cannot pass sign-off DRC.
