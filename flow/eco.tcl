@@ -168,7 +168,9 @@ global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.
 # The router can stop with DRT-1231 (a pin without an access point) on a pin whose net it was not asked to
 # route: run r07 stopped so in its second optimization pass on the SI pins of two scan flops. The pins are read
 # from this stage's own log, every net on their cells loses its wires too, and the router runs again, at most
-# twice more. A failure with no such pin in the log stops the stage.
+# twice more. A failure with no such pin in the log stops the stage. In run r07b the second route of the same
+# session did not converge and ended with 415 violations, mostly shorts, which the stage report counts: this
+# retry does not serve yet.
 set route_attempt 0
 while {[catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1} route_error]} {
   incr route_attempt
