@@ -204,3 +204,13 @@ decap and taps, plus macros.
      - 0 from the router
      - 13,976 + 2,762 (routed)
      - :doc:`r07_clean_checkout`
+   * - r07b
+     - cbec89d
+     - r07 continued from the ECO stage, whole sign-off (not a clean checkout)
+     - -99.9
+     - -24.8
+     - -4.0 (TT), -2.7 (FF)
+     - 0
+     - 415 from the ECO router; sign-off DRC passes
+     - 13,889 + 2,762 (53.5%)
+     - :doc:`r07_clean_checkout`

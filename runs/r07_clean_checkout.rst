@@ -87,3 +87,52 @@ the stage report). The retry in the same session therefore does not serve; a
 retry from a new session or a fresh guide set is still to be tried. r07b went
 on to the finishing stage with those violations, so its database cannot pass
 sign-off DRC.
+
+r07b sign-off
+-------------
+
+r07b then finished, wrote the views and ran the whole sign-off
+(``make signoff SIGNOFF_FLAGS=--record`` in the r07b clone; the ``record``
+check reported itself not applicable, so runs/signoff.csv keeps r05's figures):
+SIGNOFF FAIL, 24 passed; failed: clocks, electrical; open: slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r05
+     - r07b
+   * - setup, func, SS
+     - -68.6 ps, 326 endpoints, -5.4 ns
+     - -99.9 ps (``first_b[0]_reg`` to ``out_triangle[310]_reg``), 857 of
+       29,487 endpoints, -24.8 ns
+   * - hold
+     - met, +4.9 ps (FF)
+     - -4.0 ps at TT and -2.7 ps at FF, ``scan_in[0]`` to
+       ``u_csr.s_axi_rdata[21]_reg/SI`` (1 and 4 endpoints)
+   * - port registers over 44 ps from their mean
+     - 76 of 863 (+55.1 ps at SS)
+     - none at any corner: 42.0 ps at SS, 23.8 ps at TT, 20.7 ps at FF
+   * - clocks check
+     - fail (port skew)
+     - fails only on the pending row ``gunwale_hsr:clocks``, which now
+       covers nothing
+   * - slew
+     - met
+     - 14 pins over 320 ps at SS, 29 at FF (worst ``clone13739/A``, 356.8 ps
+       at SS)
+   * - DRC (sign-off deck, 258 rules), LVS, IR, equivalence, bench, gatesim
+     - pass
+     - pass; IR 1.36% (VDD), 1.42% (VSS)
+   * - own check: clk skew, latest pin (SS)
+     - 86.3 ps, 413.6 ps
+     - 84.2 ps, 418.1 ps (aclk 61.6 ps, 442.2 ps)
+   * - utilization (own check, routed)
+     - 53.4%
+     - 53.5%
+
+The sign-off DRC deck passes although the ECO stage's router reported 415
+violations; that difference was not looked into. The tree walk of f4082f9
+closes the port register skew at sign-off. Setup, hold at the scan input and
+the slew misses are worse than in r05, so r05 stays the best database and
+the figures of record.
