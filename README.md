@@ -142,7 +142,11 @@ Open items, each in `signoff/pending` with its figure:
   coarse setup stage's plane chain, where the data path alone misses by
   21.4 ps;
 - port register skew: 76 of 863 port registers more than 44 ps from the mean
-  clock arrival at SS (worst +55.1 ps, `u_tri_in.main_data[66]_reg`);
+  clock arrival at SS in r05; closed in r07b's sign-off (42.0 ps at SS, none
+  over) by the tree walk through wire buffers, but r07b misses setup by
+  99.9 ps, hold at `scan_in[0]` by 4.0 ps and the slew limit on 14 pins, so
+  r05 remains the best database (`runs/r07_clean_checkout.rst`; the pending
+  rows carry r07b's figures, the present flow's);
 - the project's own clock goals: clk skew 86.3 ps at SS and 65.5 ps at FF,
   aclk 61.4 ps at SS, against 60 ps; latest register clock pin 413.6 ps (clk)
   and 442.1 ps (aclk) at SS, against 400 ps;
