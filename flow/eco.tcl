@@ -6,10 +6,15 @@ set reports $build_dir/reports
 set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 file mkdir $reports
 
-# The stage runs in two sessions. The first extracts the routed block, and the second repairs it on those
-# parasitics and routes the changes. Extraction drops the router's patches from the database, so the session
-# that extracts never writes it.
-read_db $build_dir/6_route.odb
+# The stage runs in three sessions. The first extracts the routed block. The second repairs it on those
+# parasitics, legalizes, routes the changes globally and saves that database. The third routes it in detail.
+# Extraction drops the router's patches from the database, so the session that extracts never writes it. The
+# detailed route has a session of its own so that it can be run again from the same start (see below).
+if {$::env(ECO_STEP) eq "route"} {
+  read_db $build_dir/6_eco_grt.odb
+} else {
+  read_db $build_dir/6_route.odb
+}
 set block [ord::get_db_block]
 set spef $build_dir/6_route.spef
 
@@ -27,13 +32,70 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+if {$::env(ECO_STEP) eq "repair"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# DETAILED ROUTE (third session)
+# The router can stop with DRT-1231 (a pin without an access point) on a pin whose net it was not asked to
+# route: run r07 stopped so on the SI pins of two scan flops, and in run r07b a second route in the same
+# session ended with 415 violations. make therefore runs this session again from the saved global route, with
+# the pins of each stop listed in $reports/6_eco_free_pins.txt: every net on their cells then loses its wires
+# too. With ECO_FREE_ALL=1 (make's last attempt) every signal net loses its wires and is routed again along
+# its guides.
+if {$::env(ECO_STEP) eq "route"} {
+  set freed 0
+  set pins_file $reports/6_eco_free_pins.txt
+  set pins {}
+  if {[file exists $pins_file]} {
+    set file [open $pins_file]
+    set pins [lsort -unique [split [string trim [read $file]] \n]]
+    close $file
+  }
+  foreach pin $pins {
+    set cell_name [string map {\\ {}} [file dirname $pin]]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  if {[info exists ::env(ECO_FREE_ALL)] && $::env(ECO_FREE_ALL)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  utl::report "ECO: [llength $pins] pins listed from earlier stops, $freed more nets lose their wires"
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  write_db $build_dir/6_eco.odb
+  set drc_count 0
+  if {[file exists $reports/6_eco_drc.rpt]} {
+    set drc_file [open $reports/6_eco_drc.rpt]
+    set drc_count [llength [regexp -all -inline -line {^violation type} [read $drc_file]]]
+    close $drc_file
+  }
+  set report [open $reports/6_eco.txt a]
+  puts $report [format "%-34s %10d" "pins freed after DRT-1231" [llength $pins]]
+  puts $report [format "%-34s %10d" "nets freed before detailed route" $freed]
+  puts $report [format "%-34s %10d" "router DRC violations" $drc_count]
+  close $report
+  exit
 }
 set_case_analysis 0 [get_ports scan_en]
 write_stage_report $reports/6_eco_before.txt
@@ -75,15 +137,19 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_marg
 set_dont_use $dont_use_cells
 
 # SCAN INPUT HOLD
+# A scan input's path to its first flop is timed at SS and FF in the flow, and sign-off also reads TT, where
+# the longer clock insertion left scan_in[0] 1.3 ps worse than at FF in run r07b (-4.0 ps). Setup does not
+# bind there (shift runs at 100 MHz), so these paths are held to a wider margin than the rest.
+set scan_input_hold_margin 20 ;# ps, at SS and FF on extracted parasitics
 # A scan input reaches its first flop straight from the port, and the resizer weighs its hold fix against
 # setup at the clk period, which that path never has to meet (shift runs at 100 MHz and the functional mode
 # holds scan_en low). Delay cells go in at the port's own net until hold holds at both corners.
 set scan_hold_cells 0
 foreach port [get_ports {scan_in[*]}] {
   set name [get_full_name $port]
-  for {set index 0} {$index < 4} {incr index} {
+  for {set index 0} {$index < 6} {incr index} {
     set path [find_timing_paths -from $port -path_delay min -group_path_count 1]
-    if {![llength $path] || [get_property $path slack] >= $eco_hold_margin} {
+    if {![llength $path] || [get_property $path slack] >= $scan_input_hold_margin} {
       break
     }
     set net [[[$block findBTerm $name] getNet] getName]
@@ -165,65 +231,35 @@ foreach name [dict keys $changed] {
 }
 utl::report "ECO: [dict size $changed] cells new or resized, $swapped Vt swaps in place, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-# The router can stop with DRT-1231 (a pin without an access point) on a pin whose net it was not asked to
-# route: run r07 stopped so in its second optimization pass on the SI pins of two scan flops. The pins are read
-# from this stage's own log, every net on their cells loses its wires too, and the router runs again, at most
-# twice more. A failure with no such pin in the log stops the stage. In run r07b the second route of the same
-# session did not converge and ended with 415 violations, mostly shorts, which the stage report counts: this
-# retry does not serve yet.
-set route_attempt 0
-while {[catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1} route_error]} {
-  incr route_attempt
-  set log_file $build_dir/logs/6_eco.log
-  set pins {}
-  if {[file exists $log_file]} {
-    set log [open $log_file]
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-      dict set pins $pin 1
-    }
-    close $log
-  }
-  if {$route_attempt > 2 || ![string match *DRT-1231* $route_error] || ![dict size $pins]} {
-    error "ECO detailed route failed: $route_error"
-  }
-  set freed 0
-  foreach pin [dict keys $pins] {
-    set cell_name [file dirname $pin]
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $cell_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO: no cell for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted [$net getName] 1
-        incr freed
-      }
-    }
-  }
-  utl::report "ECO: detailed route stopped on [dict size $pins] pins without access point; $freed more nets lose their wires, attempt [expr {$route_attempt + 1}]"
-}
-write_db $build_dir/6_eco.odb
 
-# REPORTS
+# The third session routes along the guides saved here. A net that the repair created had none before, so
+# each of those must have one now.
+set new_nets 0
+set unguided 0
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $connections $name]} {
+    incr new_nets
+    if {![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+}
+utl::report "ECO: $new_nets new nets, $unguided of them without a global route guide"
+if {$unguided} {
+  error "ECO: $unguided new nets have no global route guide"
+}
+write_db $build_dir/6_eco_grt.odb
+
 # Timing here is on estimates for the rerouted nets. The finish stage extracts the routed result again.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 write_stage_report $reports/6_eco_after_estimate.txt
-set drc_count 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-  set drc_file [open $reports/6_eco_drc.rpt]
-  set drc_count [llength [regexp -all -inline -line {^violation type} [read $drc_file]]]
-  close $drc_file
-}
+unset_case_analysis [get_ports scan_en]
+
 set report [open $reports/6_eco.txt w]
 puts $report [format "%-34s %10d" "cells new or resized" [dict size $changed]]
 puts $report [format "%-34s %10d" "Vt swaps in place" $swapped]
 puts $report [format "%-34s %10d" "nets rerouted" [dict size $rerouted]]
 puts $report [format "%-34s %10d" "delay cells on scan inputs" $scan_hold_cells]
-puts $report [format "%-34s %10d" "router DRC violations" $drc_count]
 close $report

@@ -103,11 +103,26 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route $(BUILD)/5_cts.odb
 
 eco: $(BUILD)/6_eco.odb
 
-# The first session extracts the routed block and the second repairs it on those parasitics.
+# The first session extracts the routed block, the second repairs it on those parasitics and routes the
+# changes globally, and the third routes them in detail. When the detailed route stops on DRT-1231 (a pin
+# without an access point), the pins that its log names are listed and the third session runs again from the
+# saved global route, freeing every net on their cells; the last of three attempts frees every signal net.
+ECO_ROUTE_ATTEMPTS := 3
 $(eval $(call stamp,eco,$(BUILD)/stamps/route constraints/func.sdc flow/eco.tcl $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM) $(NUM_THREADS)))
 $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco $(BUILD)/6_route.odb
 	$(call run_logged,6_eco_extract,ECO_STEP=extract $(OPENROAD_RUN) flow/eco.tcl)
 	$(call run_logged,6_eco,ECO_STEP=repair $(OPENROAD_RUN) flow/eco.tcl)
+	@rm -f $(BUILD)/6_eco.odb $(BUILD)/reports/6_eco_free_pins.txt $(BUILD)/logs/6_eco_route_*.log
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(BUILD)/logs/6_eco_route_$$attempt.log; \
+	  free_all=$$([ $$attempt = $(ECO_ROUTE_ATTEMPTS) ] && echo 1 || echo 0); \
+	  if ECO_STEP=route ECO_FREE_ALL=$$free_all $(OPENROAD_RUN) flow/eco.tcl > $$log 2>&1; then exit 0; fi; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $$log | cut -d' ' -f3); \
+	  if [ -z "$$pins" ]; then tail -n 30 $$log; exit 1; fi; \
+	  echo "ECO detailed route attempt $$attempt stopped on DRT-1231 at:" $$pins; \
+	  printf '%s\n' $$pins >> $(BUILD)/reports/6_eco_free_pins.txt; \
+	done; \
+	echo "ECO detailed route failed in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
 	@cat $(BUILD)/reports/6_eco_before.txt $(BUILD)/reports/6_eco.txt
 
 finish: $(BUILD)/6_final.gds
