@@ -60,8 +60,12 @@ if {$::env(ECO_STEP) eq "route"} {
     close $file
   }
   foreach pin $pins {
-    set cell_name [string map {\\ {}} [file dirname $pin]]
+    # The log escapes brackets, and the database keeps the escapes in some names and not in others.
+    set cell_name [file dirname $pin]
     set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $cell_name]]
+    }
     if {$inst eq "NULL"} {
       error "ECO: no cell for pin $pin"
     }
