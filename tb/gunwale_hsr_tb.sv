@@ -185,6 +185,7 @@ module gunwale_hsr_tb;
   int segment_count = 0;
   int segment_first_quad [0:SEGMENT_LIMIT];
   int segment_first_kill [0:SEGMENT_LIMIT];
+  int kill_killer [0:KILL_LIMIT-1];
   int kill_victim [0:KILL_LIMIT-1];
   logic [3:0] kill_record_lanes [0:KILL_LIMIT-1];
 
@@ -353,6 +354,7 @@ module gunwale_hsr_tb;
           return;
         end
         pointer = killer_index;
+        kill_killer[record] = killer_index;
         kill_victim[record] = killer_index - distance;
         kill_record_lanes[record] = lanes;
         model_killed[killer_index - distance] |= lanes;
@@ -376,6 +378,20 @@ module gunwale_hsr_tb;
   bit counters_cleared = 1'b0;
   bit axi_reset_in_segment = 1'b0;
   bit unchecked = 1'b0;                 // outputs of a scramble, until its clk-domain reset ends
+  int kills_cut = 0;
+
+  // KILL COUNTER BASE
+  // The tallies of the last wait for idle, and those that the counters lost at the last clear.
+  int resolved_limit = 0;               // quads before it had left at the last wait for idle
+  int resolved_missing = 0;
+  int resolved_sent = 0;
+  int resolved_dropped = 0;
+  int base_missing = 0;
+  int base_sent = 0;
+  int base_dropped = 0;
+  int transfers_since_resolved = 0;
+  int clear_window = -1;                // resolved_limit at a clear that met transfers
+  int clear_event = 0;
 
   // BURST TIMING
   // A wait for idle can carry a cycle limit. It bounds the clk cycles from the first triangle-port
@@ -384,6 +400,16 @@ module gunwale_hsr_tb;
   longint burst_last_output = -1;
 
   function automatic void start_segment(input int number);
+    int cut;
+    if (number > 0) begin
+      cut = 0;
+      for (int record = segment_first_kill[segment]; record < segment_first_kill[segment + 1]; record++)
+        cut += int'(kill_killer[record] >= resolved_limit);
+      if (cut > 0)
+        $display("bench: segment %0d ends in a clk-domain reset with %0d model kills after its last wait for idle, unchecked",
+                 segment, cut);
+      kills_cut += cut;
+    end
     segment = number;
     next_quad = segment_first_quad[number];
     for (int tag = 0; tag < 256; tag++)
@@ -398,6 +424,15 @@ module gunwale_hsr_tb;
     burst_first_transfer = -1;
     burst_last_output = -1;
     unchecked = 1'b0;
+    resolved_limit = segment_first_quad[number];
+    resolved_missing = 0;
+    resolved_sent = 0;
+    resolved_dropped = 0;
+    base_missing = 0;
+    base_sent = 0;
+    base_dropped = 0;
+    transfers_since_resolved = 0;
+    clear_window = -1;
   endfunction
 
   // QUAD PORT CHECK
@@ -470,40 +505,26 @@ module gunwale_hsr_tb;
     kills_checked++;
   endfunction
 
-  // SEGMENT END CHECK
-  // Every lane that the model keeps must be seen, and every model kill is either applied in
-  // the queue, sent on the kill port, or missing in whole, which KILLS_DROPPED must count.
+  // KILL TALLY
+  // Every model kill of a killer before limit is either applied in the queue, sent on the kill
+  // port, or missing in whole, which KILLS_DROPPED must count. A quad before limit that was
+  // never seen was dropped in the queue.
   int missing_kills = 0;
   int quads_passed = 0;
   int quads_dropped = 0;
 
-  function automatic void check_segment_end();
-    int first;
-    int last;
+  function automatic void tally_kills(input int limit);
     int index;
-    logic [7:0] keep;
     logic [7:0] net;
     logic [3:0] overlap;
 
-    first = segment_first_quad[segment];
-    last = segment_first_quad[segment + 1];
     missing_kills = 0;
-    quads_passed = 0;
     quads_dropped = 0;
-    for (index = first; index < last && !failed; index++) begin
-      keep = expected[index][23:16] & ~lanes_to_coverage(model_killed[index]);
-      net = seen_coverage[index] & ~lanes_to_coverage(seen_killed[index]);
-      if (!expected[index][40])
-        quads_passed++;
-      if (!seen[index]) begin
-        if (expected[index][40] || keep != 8'd0)
-          fail($sformatf("quad tag 0x%02x: expected %s, seen none by the end", expected[index][7:0], expected_text(index)));
-        quads_dropped++;
-      end else if ((keep & ~net) != 8'd0)
-        fail($sformatf("quad tag 0x%02x: expected coverage 0x%02x after kills, seen 0x%02x after kill-port lanes 0x%x",
-                       expected[index][7:0], keep, net, seen_killed[index]));
-    end
+    for (index = segment_first_quad[segment]; index < limit; index++)
+      quads_dropped += int'(!seen[index]);
     for (int record = segment_first_kill[segment]; record < segment_first_kill[segment + 1] && !failed; record++) begin
+      if (kill_killer[record] >= limit)
+        break;
       index = kill_victim[record];
       if (seen[index]) begin
         net = seen_coverage[index] & ~lanes_to_coverage(seen_killed[index]);
@@ -514,6 +535,32 @@ module gunwale_hsr_tb;
           fail($sformatf("quad tag 0x%02x: expected model kill of lanes 0x%x applied in whole or dropped, seen lanes 0x%x left",
                          expected[index][7:0], kill_record_lanes[record], overlap));
       end
+    end
+  endfunction
+
+  // SEGMENT END CHECK
+  // Every lane that the model keeps must be seen.
+  function automatic void check_segment_end();
+    int first;
+    int last;
+    int index;
+    logic [7:0] keep;
+    logic [7:0] net;
+
+    first = segment_first_quad[segment];
+    last = segment_first_quad[segment + 1];
+    quads_passed = 0;
+    for (index = first; index < last && !failed; index++) begin
+      keep = expected[index][23:16] & ~lanes_to_coverage(model_killed[index]);
+      net = seen_coverage[index] & ~lanes_to_coverage(seen_killed[index]);
+      if (!expected[index][40])
+        quads_passed++;
+      if (!seen[index]) begin
+        if (expected[index][40] || keep != 8'd0)
+          fail($sformatf("quad tag 0x%02x: expected %s, seen none by the end", expected[index][7:0], expected_text(index)));
+      end else if ((keep & ~net) != 8'd0)
+        fail($sformatf("quad tag 0x%02x: expected coverage 0x%02x after kills, seen 0x%02x after kill-port lanes 0x%x",
+                       expected[index][7:0], keep, net, seen_killed[index]));
     end
   endfunction
 
@@ -701,6 +748,60 @@ module gunwale_hsr_tb;
     end
   endtask
 
+  // KILL COUNTER CHECK
+  // After a wait for idle every kill of a quad already out has been made, so KILLS_DROPPED,
+  // KILLS_SENT and QUADS_DROPPED are compared exactly with the tallies since the segment began
+  // or the counters were cleared. A clear takes the tallies of the last wait for idle as its
+  // base, which is exact only when no kill is made between that wait and the clear.
+  task automatic check_kill_counters(input int epoch, input int limit);
+    logic [31:0] dropped;
+    logic [31:0] sent;
+    logic [31:0] lost;
+    bit aborted;
+    if (epoch != clk_reset_epoch || unchecked || failed)
+      return;
+    tally_kills(limit);
+    if (clear_window >= 0)
+      for (int record = segment_first_kill[segment]; record < segment_first_kill[segment + 1] && !failed; record++)
+        if (kill_killer[record] >= clear_window && kill_killer[record] < limit)
+          fail($sformatf("case clears the counters at event %0d among transfers that make model kills (tag 0x%02x), so KILLS_DROPPED cannot be predicted",
+                         clear_event, expected[kill_killer[record]][7:0]));
+    waiting_for = "kill counter reads";
+    read_register(REG_KILLS_DROPPED, dropped, aborted);
+    read_register(REG_KILLS_SENT, sent, aborted);
+    read_register(REG_QUADS_DROPPED, lost, aborted);
+
+    // A reset that cuts the reads ends the segment, and its kills are counted as cut.
+    if (epoch != clk_reset_epoch || failed)
+      return;
+    if (dropped != 32'(missing_kills - base_missing))
+      fail($sformatf("KILLS_DROPPED at event %0d: expected %0d kills missing at the ports, seen %0d", event_number,
+                     missing_kills - base_missing, dropped));
+    else if (sent != 32'(kills_seen - base_sent))
+      fail($sformatf("KILLS_SENT at event %0d: expected %0d kill-port transfers, seen %0d", event_number, kills_seen - base_sent,
+                     sent));
+    else if (lost != 32'(quads_dropped - base_dropped))
+      fail($sformatf("QUADS_DROPPED at event %0d: expected %0d, seen %0d", event_number, quads_dropped - base_dropped, lost));
+    resolved_limit = limit;
+    resolved_missing = missing_kills;
+    resolved_sent = kills_seen;
+    resolved_dropped = quads_dropped;
+    transfers_since_resolved = 0;
+    clear_window = -1;
+  endtask
+
+  function automatic void note_counter_clear(input int epoch);
+    if (epoch != clk_reset_epoch || unchecked)
+      return;
+    base_missing = resolved_missing;
+    base_sent = resolved_sent;
+    base_dropped = resolved_dropped;
+    if (transfers_since_resolved != 0 && clear_window < 0) begin
+      clear_window = resolved_limit;
+      clear_event = event_number;
+    end
+  endfunction
+
   // RESETS
   // A clk-domain reset ends the segment, so the checker moves on when rst_n rises again: old
   // quads may still leave the design while its synchronizer catches up.
@@ -847,6 +948,8 @@ module gunwale_hsr_tb;
         axi_write(word[11:0], word[63:32], word[67:64], axi_epoch, aborted);
         place_partner(word, clk_epoch, axi_epoch);
       join
+      if (clears && write_accepted)
+        note_counter_clear(clk_epoch);
       if (aborted || partner_edge < 0 || failed)
         return;
       if (word[71:68] == PARTNER_READ) begin
@@ -874,6 +977,8 @@ module gunwale_hsr_tb;
         axi_write(word[11:0], word[63:32], word[67:64], axi_epoch, aborted);
       end
     join
+    if (clears && write_accepted)
+      note_counter_clear(clk_epoch);
     if (aborted || failed || sent != count)
       return;
 
@@ -986,8 +1091,11 @@ module gunwale_hsr_tb;
       EVENT_WRITE: begin
         axi_write(word[11:0], word[63:32], word[67:64], axi_epoch, aborted);
         accesses_cut += int'(aborted);
-        if (word[11:0] == REG_COUNTER_CLEAR && word[64] && word[32])
+        if (word[11:0] == REG_COUNTER_CLEAR && word[64] && word[32]) begin
           counters_cleared = 1'b1;
+          if (write_accepted)
+            note_counter_clear(clk_epoch);
+        end
       end
       EVENT_READ: begin
         waiting_for = $sformatf("AXI read 0x%03x", word[11:0]);
@@ -1011,6 +1119,7 @@ module gunwale_hsr_tb;
           check_burst(int'(word[15:0]));
         burst_first_transfer = -1;
         burst_last_output = -1;
+        check_kill_counters(clk_epoch, next_quad);
       end
       EVENT_READY_MODE: begin
         ready_probability = int'(word[7:0]);
@@ -1170,19 +1279,11 @@ module gunwale_hsr_tb;
       waiting_for = "final register reads";
       read_register(REG_QUADS_TESTED, tested, aborted);
       check_segment_end();
+      check_kill_counters(clk_reset_epoch, segment_first_quad[segment + 1]);
       if (!counters_cleared && !axi_reset_in_segment && !failed) begin
-        read_register(REG_KILLS_DROPPED, value, aborted);
-        if (value != 32'(missing_kills))
-          fail($sformatf("KILLS_DROPPED: expected %0d kills missing at the ports, seen %0d", missing_kills, value));
-        read_register(REG_KILLS_SENT, value, aborted);
-        if (value != 32'(kills_seen))
-          fail($sformatf("KILLS_SENT: expected %0d kill-port transfers, seen %0d", kills_seen, value));
         read_register(REG_QUADS_PASSED, value, aborted);
         if (value != 32'(quads_passed))
           fail($sformatf("QUADS_PASSED: expected %0d, seen %0d", quads_passed, value));
-        read_register(REG_QUADS_DROPPED, value, aborted);
-        if (value != 32'(quads_dropped))
-          fail($sformatf("QUADS_DROPPED: expected %0d, seen %0d", quads_dropped, value));
         read_register(REG_TRIANGLES, value, aborted);
         if (value != 32'(triangles_accepted))
           fail($sformatf("TRIANGLES: expected %0d, seen %0d", triangles_accepted, value));
@@ -1203,11 +1304,12 @@ module gunwale_hsr_tb;
         end
       end
       if (!failed)
-        $display("bench: case %s, %0d events, %0d segments, %0d of %0d expected quads seen, %0d kills seen, %0d transfers and %0d accesses cut by resets, %0d clk cycles",
-                 case_names[case_index], stim_count, segment_count, quads_checked, quad_total, kills_checked, transfers_cut, accesses_cut,
-                 cycle);
+        $display("bench: case %s, %0d events, %0d segments, %0d of %0d expected quads seen, %0d kills seen, %0d model kills cut by resets, %0d transfers and %0d accesses cut by resets, %0d clk cycles",
+                 case_names[case_index], stim_count, segment_count, quads_checked, quad_total, kills_checked, kills_cut, transfers_cut,
+                 accesses_cut, cycle);
       quads_checked = 0;
       kills_checked = 0;
+      kills_cut = 0;
     end
 
     if (!failed)
@@ -1246,6 +1348,7 @@ module gunwale_hsr_tb;
 
     if (tri_valid && tri_ready) begin
       last_progress = cycle;
+      transfers_since_resolved++;
       if (first_transfer_cycle < 0) begin
         first_transfer_cycle = longint'(cycle);
         first_transfer_time = $realtime;
