@@ -136,6 +136,11 @@ set_dont_use $dont_use_cells_timing
 repair_timing -setup -repair_tns 100 -max_passes 10
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
+
+# Setup repair sizes up loads without checking the slew of their drivers' other pins. Test r08t ended the
+# finishing stage with 52 pins over the limit after this stage, most of them not over it before, so the
+# electrical repair runs again ahead of hold repair.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 set_dont_use $dont_use_cells
