@@ -2,7 +2,7 @@ gunwale-hsr integration notes
 =============================
 
 ``gunwale_hsr`` is one flat hard block, placed once in each shader core. It is
-a 2:1 rectangle, long side north. In run r05 the die is 253.80 x 129.06 um
+a 2:1 rectangle, long side north. In run r08 the die is 253.80 x 129.06 um
 (32,755 um2) around a core of 249.48 x 124.74 um, and the LEF of the run that
 is handed off gives the exact outline. The north edge carries the triangle,
 quad and kill ports and should face the core's setup and launch logic. The
@@ -10,14 +10,18 @@ west edge carries the register port, the clocks, the resets and scan. The south
 and east edges have no pins. The ports and their behaviour are specified in
 gunwale-hsr interface.
 
-The figures in these notes come from run r05, which is not signed off. Setup
-at SS misses by 68.6 ps on 326 endpoints: the worst paths lie in the coarse
-setup stage's plane chain, and of the 326 endpoints 138 are in the coarse setup
-stage, 118 in the depth register file (``u_coarse.u_hiz``), 14 in the triangle
-input's main entry and about 17 in the fine rasterizer, the rest elsewhere. 76 of the 863 port registers are more than 44 ps from the mean clock
-arrival at SS. Hold, slew, IR drop, DRC, LVS and equivalence pass in sign-off.
-The views are made from it so that integration can start, and are
-made again from the run that is handed off.
+The figures in these notes come from run r08, the release database, which is
+not signed off. Setup at SS misses by 123.5 ps on 530 of 29,487 endpoints
+(11.3 ns in all). The worst path runs from the coarse walker's walk state
+(``u_coarse.slice_started[3]_reg``) into the coarse setup stage's output
+register (``u_coarse.u_setup.out_triangle[485]_reg``). Of the 530 endpoints 190
+are in the coarse setup stage, 164 in the depth register file
+(``u_coarse.u_hiz``), 82 in the depth stage's fast-clear flags, 68 in the coarse
+rasterizer's group corner registers, 14 in the fine rasterizer and 12 in the
+triangle input's main entry. Slew is over the 320 ps limit on 3 pins at SS, 4 at
+TT and 32 at FF (339.1 ps at worst). Port register skew, hold, IR drop, DRC, LVS
+and equivalence pass in sign-off. The hand-off views of release 1.0 are made
+from this database.
 
 Views
 -----
@@ -62,7 +66,7 @@ database.
        Arcs are tables over output load, at the input slew of the
        ``BUFx2_ASAP7_75t_L`` driver. The library comment names every port
        whose arcs start or end at a register file, and so rest on its
-       typical-only model. In run r05 there is none.
+       typical-only model. In run r08 there is none.
    * - netlist
      - ``gunwale_hsr.v``
      - ``write_verilog`` on the final database, without fillers, with the
@@ -96,9 +100,9 @@ figures below come from these reports.
 In ``shift`` OpenSTA passes no rising edge through a clock gate whose test
 enable is held at 1, so the ``shift`` sessions see only the 2,060 ``clk``
 registers that no gate clocks. The ``shift`` SDCs therefore count their budgets
-from one of those registers (``u_tri_in.main_data[79]_reg`` at SS), where
+from one of those registers (``u_zs.clear_flags[1013]_reg`` at SS), where
 sign-off, which times the gated registers too, takes
-``u_zs.entry_data[25]_reg``. The ``shift`` slack reports leave the gated
+``u_fine.f1_edge_base[55]_reg``. The ``shift`` slack reports leave the gated
 registers out, so sign-off's ``shift`` figures are the ones to use.
 
 Clocks
@@ -126,7 +130,7 @@ with no exception between them, and a path between the two domains gets one
 ``clk`` period. The block builds both trees inside, and pads the ``aclk`` tree
 at its port so that both clocks reach their registers at about the same time.
 
-.. list-table:: Insertion delay to the register clock pins, run r05, extracted
+.. list-table:: Insertion delay to the register clock pins, run r08, extracted
    :header-rows: 1
 
    * - clock
@@ -136,40 +140,42 @@ at its port so that both clocks reach their registers at about the same time.
      - latest (ps)
    * - ``clk``
      - SS
-     - 358.5
-     - 327.3
-     - 413.6
+     - 366.9
+     - 332.9
+     - 417.2
    * - ``clk``
      - FF
-     - 216.0
-     - 196.1
-     - 261.5
+     - 220.7
+     - 198.6
+     - 257.8
    * - ``aclk``
      - SS
-     - 388.6
-     - 380.7
-     - 442.1
+     - 388.9
+     - 380.9
+     - 442.2
    * - ``aclk``
      - FF
-     - 227.6
-     - 223.6
+     - 227.7
+     - 223.7
      - 231.3
 
-The figures are those of ``make check-physical`` on run r05, and the means are
+The figures are those of ``make check-physical`` on run r08, and the means are
 the arrivals that sign-off counts the port budgets from. The ``clk`` spread
-(86.3 ps at SS, 65.5 ps at FF) misses the block's own skew goal of 60 ps at
-both corners, and the ``aclk`` spread misses it at SS (61.4 ps). The latest pin
+misses the block's own skew goal of 60 ps at SS (84.2 ps) and meets it at FF
+(59.2 ps), and the ``aclk`` spread misses it at SS (61.3 ps). The latest pin
 of both clocks is over the 400 ps insertion goal at SS. These are open items.
 The Liberty views carry the tree as minimum and maximum clock-tree-path arcs on
-``clk`` and ``aclk``. The minimum (225 ps on ``clk`` at SS) lies below the
+``clk`` and ``aclk``. The minimum (228 ps on ``clk`` at SS) lies below the
 earliest register because it also counts clock pins that are clocked ahead of
 the registers, such as those of the clock gates.
 
 Skew between the two clock pins at the top is taken from the paths between the
-domains. In run r05 the worst path from ``clk`` to ``aclk`` registers has
-252.4 ps of setup slack at SS and 5.6 ps of hold slack at FF, and from ``aclk``
-to ``clk`` 250.9 ps and 32.1 ps. At the pins ``aclk`` may therefore lag ``clk``
-by at most 5.6 ps and lead it by at most 32.1 ps.
+domains. In run r08 the worst hold slack from ``clk`` to ``aclk`` registers is
+7.2 ps at FF, and from ``aclk`` to ``clk`` registers 33.5 ps. Setup between the
+domains has at least 195.2 ps of slack at SS (that figure is the ``scan_in[0]``
+input into an ``aclk`` register, timed against ``clk``; the worst
+register-to-register path was not reported apart). At the pins ``aclk`` may therefore lag ``clk`` by at most 7.2 ps
+and lead it by at most 33.5 ps.
 
 Resets
 ------
@@ -231,10 +237,10 @@ The budgets are the delays outside the block, counted from the mean clock
 arrival at the block's registers, with every input driven by
 ``BUFx2_ASAP7_75t_L`` and every output driving 5 fF. They are those of the
 ``func`` constraints and of the sign-off limits. The smallest delay is 0 on
-every port. The slack is that of run r05, setup at SS and hold at the worse of
+every port. The slack is that of run r08, setup at SS and hold at the worse of
 SS and FF.
 
-.. list-table:: Port budgets in ``func`` and slack in run r05
+.. list-table:: Port budgets in ``func`` and slack in run r08
    :header-rows: 1
 
    * - ports
@@ -247,60 +253,60 @@ SS and FF.
      - ``clk``
      - 355
      -
-     - 14.5
-     - 8.8
+     - 40.5
+     - 11.8
    * - ``tri_ready``
      - ``clk``
      -
      - 355
-     - 297.8
-     - 101.2
+     - 353.1
+     - 63.4
    * - ``quad_ready``
      - ``clk``
      - 400
      -
-     - 9.3
-     - 25.5
+     - 25.3
+     - 26.4
    * - ``quad_valid``, ``quad_data``
      - ``clk``
      -
      - 400
-     - 202.0
-     - 65.0
+     - 211.3
+     - 66.8
    * - ``kill_*``
      - ``clk``
      -
      - 400
-     - 272.9
-     - 74.2
+     - 277.9
+     - 65.2
    * - ``s_axi_*`` inputs
      - ``aclk``
      - 900
      -
-     - 157.7
-     - 6.2
+     - 172.8
+     - 7.7
    * - ``s_axi_*`` outputs
      - ``aclk``
      -
      - 900
-     - 576.5
+     - 583.5
      - 51.1
    * - ``scan_in``
      - ``clk``
      - 400
      -
-     - 200.9
-     - 9.3
+     - 195.2
+     - 16.6
    * - ``scan_out``
      - ``clk``
      -
      - 400
-     - 133.4
-     - 55.6
+     - 174.7
+     - 39.7
 
-Run r05 meets every budget at both corners. The smallest margins are setup on
-``quad_ready`` (9.3 ps) and the triangle inputs (14.5 ps) at SS, and hold on the
-register inputs (6.2 ps at FF). In ``shift`` the scan ports have 2,000 ps each
+Run r08 meets every budget at both corners. The smallest margins are setup on
+``quad_ready`` (25.3 ps) and the triangle inputs (40.5 ps) at SS, and hold on
+the register inputs (7.7 ps at FF). In ``shift`` the scan ports have 2,000 ps each
 way and the other budgets stay as above, and sign-off finds no hold miss there.
 
 A stronger load or a weaker driver takes time from the block's side.
@@ -321,8 +327,7 @@ x on the north edge and y on the west edge.
 
 The tables below are the pin list that ``make views`` writes
 (``gunwale_hsr_pins.rst``, by ``flow/views_pins.tcl``), here from the final
-database of run r05. They are generated, and are replaced from the run that is
-handed off.
+database of run r08. They are generated.
 
 .. csv-table:: Signal pins
    :header: edge, pins, layer, count, first (um), last (um)
@@ -382,23 +387,23 @@ The limit on static IR drop inside the block is 2% of the supply on each rail
 (14 mV at 0.70 V), measured from the M9 pins. The budget assumes 2 mW per SRAM
 macro, an estimate, because the register files have no power model beyond a
 typical Liberty view. Sign-off adds these 2 mW to what that Liberty gives for
-the workload (about 6.2 mW a macro in run r05), so its drop rests on about
-8.2 mW a macro, 82.1 mW for the ten. Run r05 reads 1.36% on VDD and 1.42% on
+the workload (about 6.2 mW a macro in run r08), so its drop rests on about
+8.2 mW a macro, 82.1 mW for the ten. Run r08 reads 1.36% on VDD and 1.42% on
 VSS, and both pass. The block is the only level of this project, so it takes
 the whole 2%. The drop in the core's grid down to the M9 pins comes on top and
 must be budgeted by the integrator.
 
-The power figure, 114.6 mW in run r05, comes from sign-off's power check. Its
+The power figure, 115.1 mW in run r08, comes from sign-off's power check. Its
 activity is that of the sustained workload run of the bench (eight tiles of
 opaque triangles, 990 quads per 1,000 cycles on the RTL), simulated on the
 final netlist without cell delays, with ``clk`` at 0.888 ns and ``aclk`` at
 1.776 ns. Every pin's activity is taken over the whole run of 10.1 us, of
-which the workload fills all but the first 17 ns and the last 67 ns. The
+which the workload fills all but the first 17 ns and the last 77 ns. The
 configuration names no power corner, so the figure is computed at sign-off's
 default, the typical corner (TT, 0.70 V, 25 C), with the extracted parasitics
 and the ``func`` drivers and loads. Glitch power is not counted. Of the total, 82.1 mW is the
-register files' estimate above, and the standard cells take 32.5 mW, of which
-15.2 mW is in the clock network. The IR-drop check uses this figure.
+register files' estimate above, and the standard cells take 33.0 mW, of which
+15.7 mW is in the clock network. The IR-drop check uses this figure.
 
 Scan
 ----
@@ -409,7 +414,7 @@ functional operation. In ``shift`` both clocks run at 10 ns (100 MHz), and the
 clock gates pass the clock. A chain that holds ``aclk`` flops starts with them
 and enters the ``clk`` flops through a lockup latch.
 
-In run r05 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
+In run r08 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
 flops, chains 1 to 3 hold 860 flops and chains 4 to 15 hold 859. A scan flop
 passes its scan input to QN inverted, so a chain with an odd number of flops
 inverts: chains 4 to 15 invert and chains 0 to 3 do not. The scan report of the
@@ -425,6 +430,6 @@ derate the macros by 10% at both corners. Timing through the macros, the hold
 buffers on their inputs and the macros' power are therefore estimates, and the
 memory's views must replace the model before the block's timing can be taken
 as final. No port has its first or last register in a register file, so the
-port arcs of run r05's Liberty views rest on the kit's cells alone, and each
+port arcs of run r08's Liberty views rest on the kit's cells alone, and each
 view says so in its library comment. The block's internal slack does rest on
 the macro model.

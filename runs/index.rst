@@ -214,3 +214,25 @@ decap and taps, plus macros.
      - 415 from the ECO router; sign-off DRC passes
      - 13,889 + 2,762 (53.5%)
      - :doc:`r07_clean_checkout`
+   * - r08t
+     - 52fa621
+     - r07's routed database through the ECO stage and whole sign-off (not a
+       clean checkout)
+     - -101.2
+     - -27.3
+     - -0.8 (FF)
+     - 0
+     - 0 from the ECO router after one retry; sign-off DRC passes
+     - 13,889 + 2,762 (53.5%)
+     - :doc:`r08_clean_release`
+   * - r08
+     - 05a9c85
+     - whole sign-off from a clean checkout (008d57f, pulled forward before
+       the ECO stage); release database
+     - -123.5
+     - -11.3
+     - +2.8 (FF)
+     - 0
+     - 0 from the ECO router after one retry; sign-off DRC passes
+     - 13,860 + 2,762 (53.4%)
+     - :doc:`r08_clean_release`
