@@ -9,37 +9,34 @@ the survivors to shader launch one quad per cycle. It is one flat ASAP7 block,
 `gunwale_hsr`, with ten two-port SRAM macros, built for 1.125 GHz at SS
 (0.63 V, 100 C).
 
-![Floorplan of run r05](doc/images/layout.png)
+![Floorplan of run r08](doc/images/layout.png)
 
-*Run r05: standard cells in blue, the ten SRAM macros in orange (eight depth
+*Run r08: standard cells in blue, the ten SRAM macros in orange (eight depth
 and stencil banks in four facing pairs on the south edge, the scoreboard tags
 in the south-east corner, the output queue on the east edge), `hiz_region`
 (u_coarse) outlined in red under the triangle pins, and each pin group with its
-pin count. Drawn by `make picture` from the final database.*
+pin count. Drawn by the `make picture` scripts from r08's final database.*
 
-**Status: not signed off.** Run r05 took the frozen RTL through every stage
-to GDS, the ECO stage and the whole sign-off (`make signoff
-SIGNOFF_FLAGS=--record`, ending SIGNOFF FAIL). Hold, slew, capacitance, IR drop,
-DRC, LVS, equivalence, the bench, coverage and mutants pass. Two items are
-open and stand in `signoff/pending`: setup at SS misses by 68.6 ps, its worst
-paths in the coarse setup stage's plane chain, and 76 of 863 port registers lie more than
-44 ps from the mean clock arrival. The project's own clock figures (skew
-86.3 ps against 60, latest clock pin 413.6 ps against 400) also miss. The
-three other failures of that run were pending rows written for r04 whose items
-now pass; the rows are removed. `runs/r05_closure_pass.rst` has the run.
+**Status: not signed off.** Run r08 is `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout (flow of commit 05a9c85, `runs/r08_clean_release.rst`),
+and its database is the release database. It ends SIGNOFF OPEN: every check
+passes except the two items that stand in `signoff/pending`. Setup at SS misses
+by 123.5 ps, on the coarse walker's take decision into the coarse setup stage's
+result registers, and the slew limit is missed on three buffer nets (3 pins at
+SS by at most 1.0 ps, 32 at FF by at most 19.1 ps). Hold, port register skew,
+capacitance, IR drop, DRC, LVS, equivalence, the bench, gatesim, coverage and
+mutants pass. The project's own clock goals (clk skew 84.2 ps against 60, latest
+clock pin 442.2 ps on aclk against 400, at SS) also miss.
 
-**After r05.** Three more attempts on the two open items are recorded, none
-with a whole sign-off: an RTL change that moved the coarse setup stage's
-corner values into its first stage, which placed at -83.1 ps and was taken
-back, and a comparison of synthesis settings for that stage
-(`runs/t06_setup_trials.rst`); run r06, placement against 80 ps of extra
-uncertainty, which placed at -11.0 ps and was stopped after the tree
-(`runs/r06_placement_allowance.rst`); and run r07, `make signoff` from a clean
-checkout with the tree stage's walk through wire buffers, which brought the
-port registers within 21.6 ps of their mean after the tree but routed at
--119.7 ps and stopped in the ECO stage's detailed route on DRT-1231
-(`runs/r07_clean_checkout.rst`). The figures below are therefore still those
-of r05, the last run with a whole sign-off.
+**Best figures.** Run r05 (flow of 9a61b0c, `runs/r05_closure_pass.rst`) has
+the best setup, -68.6 ps, but 76 of its port registers lie more than 44 ps from
+the mean clock arrival, which r07b and r08 close with the tree stage's walk
+through wire buffers. Each attempt on setup since r05 is recorded: an RTL change
+in the coarse setup stage that placed at -83.1 ps and was taken back, and a
+comparison of synthesis settings (`runs/t06_setup_trials.rst`); placement
+against 80 ps of extra uncertainty (`runs/r06_placement_allowance.rst`); and
+the clean-checkout runs r07 and r08, which routed at -119.7 and -150.0 ps
+(`runs/r07_clean_checkout.rst`, `runs/r08_clean_release.rst`).
 
 **RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a review
@@ -48,43 +45,47 @@ or a failing test. The two changes after run r02 that led to the freeze
 
 ## Targets and results
 
-Figures are from run r05 unless the row says otherwise. "sign-off" is the
-`signoff` command's run on the r05 database; timing is extracted.
+Figures are from run r08 (clean checkout, flow of 05a9c85) unless the row says
+otherwise. "sign-off" is the `signoff` command's run in `make signoff` on the
+r08 database; timing is extracted. The last column gives r05's figure where it
+differs.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -68.6 ps, TNS -5.4 ns, 326 of 29,487 endpoints (miss) | r05 sign-off |
-| AXI clock | 562.5 MHz, synchronous 2:1 | met | r05 sign-off |
-| hold | 8 ps uncertainty | met at every corner, +4.9 ps at FF | r05 sign-off |
-| slew, capacitance | 320 ps at SS | met | r05 sign-off |
-| sustained quad rate | at least 900 permille | 990 permille | bench, workload run |
-| bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim on the synthesized and final netlists pass | r05 sign-off |
-| coverage | 90% of lines and branches, in CI from freeze | passes | r05 sign-off |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20; survivors 0, 9, 29, 95 named in `doc/verification.rst`; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | r05 sign-off; `make formal` |
-| die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | r05 |
-| utilization | 53% on the routed database, own check within 1 point | 53.4% (13,842 um2 of cells and 2,762 um2 of macros over 31,120 um2) | r05, `make check-physical` |
-| outline | 2:1 | core 249.48 x 124.74 um | r05, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 12.5% of cells | r05, `make check-physical` |
-| cells | about 48,000 planned | 83,095 at synthesis, with 32 register file entries | r05 sign-off |
-| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 86.3 ps (SS), 65.5 ps (FF); latest clock pin 413.6 ps (clk), 442.1 ps (aclk) at SS: misses | r05, `make check-physical` |
-| port register skew | sign-off: within 44 ps of the mean | 76 of 863 over at SS (+55.1 ps), 74 at TT, 25 at FF (miss) | r05 sign-off |
-| register clock pin slew | sign-off: 60 ps at TT | met | r05 sign-off |
-| hold cells | own report | 8,256 HB1xp67 and HB2xp67, 601.9 um2, 42 on paths with less than 50 ps of setup slack | r05 finish |
-| scan | 16 chains within 5% | 16 chains of 859 to 860 flops | r05, `make check-floorplan` |
-| reset, four-state | no unknown control output | passes | `make four-state` |
-| floorplan, pins, `hiz_region` | own check | all pass | r05, `make check-floorplan` |
-| IR drop | 2% per rail | met on VDD and VSS (r04: VDD 2.04%) | r05 sign-off |
-| DRC | no class beyond a stock block's | none beyond stock rules | r05 sign-off |
-| LVS | clean | pass | r05 sign-off |
-| equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | r05 sign-off |
-| power | reported | 114.6 mW at TT with the activity of the workload run on the final netlist | r05 sign-off |
+| target | specification | measured in r08 | source | r05 |
+|---|---|---|---|---|
+| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -123.5 ps, TNS -11.3 ns, 530 of 29,487 endpoints (miss) | sign-off | -68.6 ps, 326 endpoints |
+| AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +172.8 ps (`s_axi_araddr[7]` to `u_csr.s_axi_rdata[31]_reg`) | sign-off | met |
+| hold | 8 ps uncertainty | met at every corner, +2.8 ps at FF | sign-off | +4.9 ps |
+| slew, capacitance | 320 ps at SS | capacitance met; slew over on 3 pins at SS (321.0 ps), 4 at TT and 32 at FF (339.1 ps) (miss) | sign-off | met |
+| sustained quad rate | at least 900 permille | 990 permille | bench, workload run | 990 |
+| bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim 24 of 24 on the synthesized and final netlists | sign-off | pass |
+| coverage | 90% of lines and branches, in CI from freeze | passes | sign-off | passes |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95; 0, 29 and 95 proved equivalent in the functional mode by `make formal` (29 and 95 under stated input assumptions) | sign-off; `make formal` | 27 of 30, 19 of 20 |
+| die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
+| utilization | 53% on the routed database, own check within 1 point | 53.4% (13,860 um2 of cells and 2,762 um2 of macros over 31,120 um2) | `make check-physical` | 53.4% |
+| outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
+| SLVT share | at most 32% of cells | 11.3% of cells | `make check-physical` | 12.5% |
+| cells | about 48,000 planned | 83,095 at synthesis, with 32 register file entries | sign-off | same |
+| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 84.2 ps (SS), 59.2 ps (FF); aclk 61.3 ps (SS); latest clock pin 417.2 ps (clk), 442.2 ps (aclk) at SS: misses | `make check-physical` | 86.3 ps, 413.6 ps |
+| port register skew | sign-off: within 44 ps of the mean | none over at any corner, worst 25.9 ps at SS | sign-off | 76 over (miss) |
+| register clock pin slew | sign-off: 60 ps at TT | met, 49.7 ps | sign-off | met |
+| hold cells | own report | 8,087 HB1xp67 and HB2xp67, 589.5 um2, 15 on paths with less than 50 ps of setup slack | finishing stage | 8,256 |
+| scan | 16 chains within 5% | 16 chains of 859 to 860 flops; flush passes on all 16 | `make check-floorplan`, `make scan-shift` | same |
+| reset, four-state | no unknown control output | passes | `make four-state` | passes |
+| floorplan, pins, `hiz_region` | own check | all pass | `make check-floorplan` | pass |
+| IR drop | 2% per rail | VDD 1.36%, VSS 1.42% | sign-off | same |
+| DRC | no class beyond a stock block's | none beyond stock rules | sign-off | same |
+| LVS | clean | pass | sign-off | pass |
+| equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | sign-off | pass |
+| power | reported | 115.1 mW at TT with the activity of the workload run on the final netlist | sign-off | 114.6 mW |
 
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
 their timing is an estimate. `runs/index.rst` lists every run with its record,
-and `runs/signoff.csv` holds the figures of run r05. Every stage runs with
-8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp), because
-runs repeat exactly only at a fixed count.
+and `runs/signoff.csv` holds the figures of run r08. Every stage runs with
+8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp). At that
+count a stage repeats its own input exactly, but synthesis names nets
+differently from run to run, so two clean runs place differently (r07 placed
+at +6.9 ps, r08 at +10.8 ps).
 
 ## Using it
 
@@ -105,7 +106,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 | `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database, and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | every stage to the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make formal` | the equivalence proofs of mutant survivors 0 and 29 with their control mutants, about 19 minutes |
+| `make formal` | the equivalence proofs of mutants 0, 29 and 95 with their control mutants, about 30 minutes |
 | `make hazard-carry` | the HAZARD_CYCLES carry case, about seven minutes, outside CI |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -123,42 +124,42 @@ The test command, which CI runs through `.ci/run`, is:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section, with the hand-off views
-built by `make views` from the final database of run r05 (flow of commit
-9a61b0c). The block is **not signed off**.
+Release 1.0 is the commit that carries this section. Its hand-off views are
+those that `make views` wrote in run r08, from r08's final database, and are
+not committed. The block is **not signed off**.
 
-Both sign-off runs were made on the build of run r05, not from a clean
-checkout: the stages up to the ECO had already run from the same flow commit,
-and `make signoff` went on from the finishing stage.
+Run r08 was made in a new clone of 008d57f with an empty build folder. The clone
+was pulled to 52fa621 and then to 05a9c85 while the tree and route stages ran;
+those commits changed only the ECO script, the testbench, the formal checks and
+documents, so every stage ran from the inputs of 05a9c85. Both sign-off runs
+below were then made in that clone, the second after pulling ab0dfc3 (pending
+rows and recorded figures only).
 
 | command | result |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF FAIL: 24 passed; open: slack, clocks; failed: ir, electrical, record (pending rows written for r04 whose items now pass, since removed). Own checks: four-state passes, scan shift failed to compile for want of an ICGx4 model (fixed, then 16 of 16 chains pass), physical check fails skew and insertion, floorplan check failed its old placed-utilization item (replaced, then all pass) |
-| `signoff run signoff/gunwale_hsr.toml --release -j 8` | SIGNOFF FAIL: 27 passed; failed: slack, clocks |
+| `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF OPEN: 26 passed; open: slack, electrical; lock passes; record wrote 17 figures to `runs/signoff.csv`. Own checks: four-state, scan shift and the floorplan check pass; the physical check fails clk skew and insertion at SS and aclk skew and insertion at SS |
+| `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 27 passed; failed: slack, electrical (the release bars turn the two pending rows into failures); the same figures as above |
 
 Open items, each in `signoff/pending` with its figure:
 
-- setup at SS: -68.6 ps, 326 endpoints, TNS -5.4 ns, the worst paths in the
-  coarse setup stage's plane chain, where the data path alone misses by
-  21.4 ps;
-- port register skew: 76 of 863 port registers more than 44 ps from the mean
-  clock arrival at SS in r05; closed in r07b's sign-off (42.0 ps at SS, none
-  over) by the tree walk through wire buffers, but r07b misses setup by
-  99.9 ps, hold at `scan_in[0]` by 4.0 ps and the slew limit on 14 pins, so
-  r05 remains the best database (`runs/r07_clean_checkout.rst`; the pending
-  rows carry r07b's figures, the present flow's);
-- the project's own clock goals: clk skew 86.3 ps at SS and 65.5 ps at FF,
-  aclk 61.4 ps at SS, against 60 ps; latest register clock pin 413.6 ps (clk)
-  and 442.1 ps (aclk) at SS, against 400 ps;
-- mutant survivor 95 rests on an argument and is not proved; survivor 29 is
-  proved equivalent by `make formal` under the assumption that the
-  depth/stencil test's same-pixel wait holds, which the sign-off check does not
-  count; survivor 9 is caught only by `make hazard-carry`, outside the sign-off
-  bench;
-- six bench runs still pass when nearly every kill is gone (found with mutant
-  29's control), because they end without an exact compare of missing kills;
-- the flow and sign-off have not been repeated from a clean checkout: run r07
-  (commit 26a3931) stopped in the ECO stage on DRT-1231, and run r07b, which
-  continues that build from the ECO stage with the router retry of cbec89d, is
-  not a clean checkout, and its retried detailed route ended with 415
-  violations (mostly shorts), so its database cannot pass sign-off DRC.
+- setup at SS: -123.5 ps in r08 (530 endpoints, -11.3 ns), best -68.6 ps in
+  r05; the worst path runs from the coarse walker's take decision
+  (`u_coarse.slice_started[3]_reg`) into the coarse setup stage's result
+  registers, whose logic spreads over a 250 um wide band;
+- slew: 3 pins over 320 ps at SS, 4 at TT and 32 at FF in r08, all loads of
+  three buffer nets of 26 to 114 loads that the ECO stage's electrical repair
+  did not split (none in r05);
+- the project's own clock goals: clk skew 84.2 ps at SS against 60 ps (59.2 ps
+  at FF), aclk 61.3 ps; latest register clock pin 417.2 ps (clk) and 442.2 ps
+  (aclk) at SS, against 400 ps;
+- the sign-off mutant check counts survivors 0, 9 and 95. Survivors 0 and 95
+  are proved equivalent by `make formal` (95 under input assumptions that the
+  neighbouring units' RTL guarantees), which the check does not count.
+  Survivor 9 is caught only by `make hazard-carry`, outside the sign-off bench;
+- the bench does not see the scoreboard's history invalidation (mutant 95's
+  control passes all twelve runs), and the five kills that a mid-traffic reset
+  cuts in reset_both are not compared (`doc/verification.rst`);
+- the ECO stage's detailed route stops on DRT-1231 at one or two scan flops'
+  SI pins in runs r07, r08t and r08, and passed on its second attempt, which frees
+  the nets on those cells. The cause of the missing access points was not
+  looked into.
