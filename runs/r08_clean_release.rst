@@ -131,7 +131,14 @@ slew misses from 52 pins in r08t to 32, but the remaining ones all hang on
 three buffer nets with 26 to 114 loads (``place7910``, BUFx24, 114 loads and
 22 of the pins; ``place11728``, BUFx10, 26 loads and 6 pins; ``wire20732``,
 BUFx24, 42 loads and 4 pins), which the repair did not split. 26 of the 32 pins were over the limit before the
-ECO stage.
+ECO stage. The largest, ``place7910``, carries the fast-clear flags' update
+decision, which starts at the ``clk`` reset synchronizer (``u_rst_sync.q_reg``)
+and has 305.6 ps of setup slack at FF. The BUFx24 drives 94.9 fF with an output
+slew of 14.5 ps, and the wire adds 152.9 ps of delay to its farthest load, so
+the slew at the far pins is the wire's. Neither the flow nor sign-off limits
+fanout or wire length, so no repair splits such a net into a tree. A fanout or
+wire length limit for the flow's electrical repairs is the next change to try;
+it has not been run.
 
 r08 sign-off
 ------------

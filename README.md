@@ -124,7 +124,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its hand-off views are
+Release 1.0 is commit 4f55f64, which added this section; the commits after it
+change only documents and records. Its hand-off views are
 those that `make views` wrote in run r08, from r08's final database, and are
 not committed. The block is **not signed off**.
 
