@@ -236,3 +236,14 @@ decap and taps, plus macros.
      - 0 from the ECO router after one retry; sign-off DRC passes
      - 13,860 + 2,762 (53.4%)
      - :doc:`r08_clean_release`
+   * - t08
+     - e63508d (scratch change)
+     - ECO repair session only on r08's routed database, with a fanout limit
+       of 32 (trial, not routed)
+     - -15.5 (global-route estimate)
+     - -0.06
+     - not judged
+     - not run
+     - not routed
+     - not measured
+     - :doc:`r08_clean_release`

@@ -211,3 +211,17 @@ Notes on the run
   beside the checkout. r08t's clone, away from it, reported it not applicable;
   r08's clone was given it beside it (a link outside the repository), and it
   passed.
+
+Trial t08: a fanout limit in the ECO stage
+------------------------------------------
+
+To see whether a fanout limit splits such nets, the ECO stage's repair session
+was run once more on r08's routed database, in a scratch clone whose ECO script
+sets ``set_max_fanout 32`` on the design ahead of the first electrical repair
+(not committed). The repair found 245 fanout violations and inserted 366
+buffers in 248 nets, and no net over 32 loads was left. Setup on the session's
+own global-route estimate was -15.5 ps, against -13.9 ps for r08's ECO stage on
+the same estimate. That estimate also puts 130 clock gate SE pins (the scan
+enable) over 320 ps, which sign-off does not see on the routed database, so its
+slew figures were not compared. The trial was not routed, extracted or signed
+off, so it shows only that the limit splits the nets.
