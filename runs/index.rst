@@ -238,8 +238,8 @@ decap and taps, plus macros.
      - :doc:`r08_clean_release`
    * - t08
      - e63508d (scratch change)
-     - ECO repair session only on r08's routed database, with a fanout limit
-       of 32 (trial, not routed)
+     - ECO stage on r08's routed database with a fanout limit of 32 (trial);
+       detailed route stopped on DRT-1231 twice, third attempt stopped
      - -15.5 (global-route estimate)
      - -0.06
      - not judged

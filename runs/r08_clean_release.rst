@@ -223,5 +223,15 @@ buffers in 248 nets, and no net over 32 loads was left. Setup on the session's
 own global-route estimate was -15.5 ps, against -13.9 ps for r08's ECO stage on
 the same estimate. That estimate also puts 130 clock gate SE pins (the scan
 enable) over 320 ps, which sign-off does not see on the routed database, so its
-slew figures were not compared. The trial was not routed, extracted or signed
-off, so it shows only that the limit splits the nets.
+slew figures were not compared.
+
+The trial's detailed route was then run by hand as make runs it (7 threads).
+Its first attempt stopped on DRT-1231 at ``u_zs.clear_flags\[121\]_reg/SI``,
+the same pin as r08's first attempt although the two ECO stages changed
+different cells, so that pin's missing access point comes with r08's routed
+database and not with the ECO's changes. The second attempt, with the nets on
+that cell freed, stopped at another pin (``u_tri_in.main_data\[52\]_reg/SE``).
+The third attempt, which frees every signal net, was stopped at its start,
+because it would not have ended before this record had to be written. The
+trial was therefore not routed, extracted or signed off, and shows only that
+the limit splits the nets.

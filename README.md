@@ -161,6 +161,7 @@ Open items, each in `signoff/pending` with its figure:
   control passes all twelve runs), and the five kills that a mid-traffic reset
   cuts in reset_both are not compared (`doc/verification.rst`);
 - the ECO stage's detailed route stops on DRT-1231 at one or two scan flops'
-  SI pins in runs r07, r08t and r08, and passed on its second attempt, which frees
-  the nets on those cells. The cause of the missing access points was not
-  looked into.
+  SI pins in runs r07, r08t and r08, and passed on its second attempt, which
+  frees the nets on those cells. Trial t08 stopped at the same pin as r08 and
+  then at a second one, so the missing access points come with the routed
+  database; their cause was not looked into.
