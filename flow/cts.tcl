@@ -11,7 +11,7 @@ read_corners
 # scan_en stays free, so shift paths through the scan multiplexers get hold repair too.
 set ::scan_en_free 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+set_signal_wire_rc
 # The tree is routed on M5 and above, where wires have about a third of the platform's clock resistance.
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

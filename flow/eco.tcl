@@ -30,9 +30,15 @@ read_corners
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+set_signal_wire_rc
 set_wire_rc -clock -layer $clock_wire_layer
+# With only a SPEF read, the resizer has no source of parasitics for the nets that it changes: run r08's repair
+# warned EST-0027 (wire load models, which this platform lacks, so new nets had no wire at all) and could not
+# rebuffer any net (RSZ-0075, makeBufferedNet failed). The Steiner estimate is therefore made first, and the
+# extracted parasitics read over it: untouched nets keep their extracted values, and each net that the repair
+# changes gets the estimate again.
 if {$::env(ECO_STEP) eq "repair"} {
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -168,6 +174,11 @@ foreach port [get_ports {scan_in[*]}] {
   }
 }
 utl::report "ECO: $scan_hold_cells delay cells on scan inputs"
+
+# The repair's own view: extracted parasitics on untouched nets, the Steiner estimate on changed ones.
+set_case_analysis 0 [get_ports scan_en]
+write_stage_report $reports/6_eco_after_repair.txt
+unset_case_analysis [get_ports scan_en]
 
 # LEGALIZATION
 # A cell that kept its footprint (a Vt swap keeps every pin shape) and its place stays locked with its wires.

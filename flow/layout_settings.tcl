@@ -91,6 +91,27 @@ set place_pad_sites 1
 set place_skew_allowance 40 ;# ps
 set slew_margin 10 ;# percent, held by every electrical repair
 set cap_margin 10 ;# percent
+# SIGNAL WIRE ESTIMATE
+# Placement, the tree stage and the nets that a repair changes are timed on the platform's Steiner estimate
+# (setRC.tcl). On run r08's routed database, placed as it was, that estimate left setup at -80.5 ps where the
+# extracted parasitics give -150.0 ps, and read the 1,637 endpoints that miss on extraction 28.6 ps better on
+# average (standard deviation 20.6 ps). Routed nets are longer than their Steiner trees and carry coupling, so the
+# estimate's signal capacitance is scaled up: at 1.15 the mean error was -1.1 ps (standard deviation 20.5 ps),
+# the closest of the scalings of resistance and capacitance that scripts/wire_rc_calibration.tcl compared
+# (runs/r09_wire_estimate.rst). The per-layer values that global-route estimates use are the platform's.
+set signal_wire_res_scale 1.00
+set signal_wire_cap_scale 1.15
+proc set_signal_wire_rc {} {
+  source $::platform_dir/setRC.tcl
+  set file [open $::platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> res cap]} {
+    error "no signal wire RC in $::platform_dir/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$res * $::signal_wire_res_scale}] \
+    -capacitance [expr {$cap * $::signal_wire_cap_scale}]
+}
 
 # SCAN
 set scan_chain_count 16

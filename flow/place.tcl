@@ -12,7 +12,7 @@ set ::scan_en_free 1
 read_sdc $sdc_file
 set_clock_uncertainty -setup [expr {25 + $place_skew_allowance}] [get_clocks clk]
 set_clock_uncertainty -setup [expr {50 + $place_skew_allowance}] [get_clocks aclk]
-source $platform_dir/setRC.tcl
+set_signal_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25

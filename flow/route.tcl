@@ -10,7 +10,7 @@ read_db $build_dir/5_cts.odb
 read_corners
 set ::scan_en_free 1
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+set_signal_wire_rc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_sdc $sdc_file
