@@ -143,6 +143,111 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
+# BROADCAST NETS
+# Run r08 ended with slew over the limit on 32 pins at FF, all loads of three buffer nets of 26 to 114 loads
+# spread across the core (place7910: a BUFx24 with 114 loads and 152.9 ps of wire delay to its farthest
+# one). The driver's own slew was 14.5 ps: the far pins take the wire's, and the resizer sizes the driver
+# but does not split such a net. Each net with at least $split_min_loads loads and a load within the slew
+# margin of the limit at either corner has its loads cut into groups of at most $split_group_loads by place
+# (halving along the longer side each time), and each group gets a buffer at its centre.
+set slew_limit 320 ;# ps, max_transition of the platform's cell pins
+set split_min_loads 20
+set split_group_loads 16
+set split_buffer BUFx8_ASAP7_75t_L
+proc pin_place {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_by_place {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_place $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [pin_place $pin] $axis] $pin]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+set split_threshold [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set clock_load 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock_load 1
+      }
+    }
+  }
+  if {$loads >= $split_min_loads && !$clock_load} {
+    lappend split_nets [$net getName]
+  }
+}
+set split_buffers 0
+set split_done {}
+foreach name $split_nets {
+  set sta_net [get_nets -quiet $name]
+  if {![llength $sta_net]} {
+    error "ECO: net $name not found in the timer"
+  }
+  set load_pins {}
+  set worst_slew 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    lappend load_pins $pin
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+      set worst_slew [expr {max($worst_slew, $slew)}]
+    }
+  }
+  if {$worst_slew < $split_threshold} {
+    continue
+  }
+  set groups [split_by_place $load_pins $split_group_loads]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign [pin_place $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [$block getDefUnits]
+    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    insert_buffer -buffer_cell $split_buffer -load_pins $group -location $location \
+      -buffer_name eco_split_$split_buffers -net_name eco_split_net_$split_buffers
+    incr split_buffers
+  }
+  lappend split_done [format "%s %d loads, %.1f ps, %d groups" $name [llength $load_pins] $worst_slew [llength $groups]]
+}
+utl::report "ECO: [llength $split_done] of [llength $split_nets] nets with $split_min_loads loads or more split, $split_buffers buffers"
+set file [open $reports/6_eco_split_nets.txt w]
+puts $file [join $split_done \n]
+close $file
+
 # Setup repair sizes up loads without checking the slew of their drivers' other pins. Test r08t ended the
 # finishing stage with 52 pins over the limit after this stage, most of them not over it before, so the
 # electrical repair runs again ahead of hold repair.
@@ -282,4 +387,6 @@ puts $report [format "%-34s %10d" "cells new or resized" [dict size $changed]]
 puts $report [format "%-34s %10d" "Vt swaps in place" $swapped]
 puts $report [format "%-34s %10d" "nets rerouted" [dict size $rerouted]]
 puts $report [format "%-34s %10d" "delay cells on scan inputs" $scan_hold_cells]
+puts $report [format "%-34s %10d" "broadcast nets split" [llength $split_done]]
+puts $report [format "%-34s %10d" "buffers on split nets" $split_buffers]
 close $report
