@@ -139,7 +139,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt_pattern
 set_dont_use $dont_use_cells_timing
-repair_timing -setup -repair_tns 100 -max_passes 10
+# A removed buffer merges its two nets' global routes, and with estimated parasitics the merge stopped
+# with GRT-0703 (no segment at a pin) in trial t09's first move; the ECO keeps the buffers that it has.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
