@@ -378,11 +378,9 @@ if {$unguided} {
 }
 write_db $build_dir/6_eco_grt.odb
 
-# Timing here is on estimates for the rerouted nets. The finish stage extracts the routed result again.
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-write_stage_report $reports/6_eco_after_estimate.txt
-unset_case_analysis [get_ports scan_en]
+# No timing report here. A global-route estimate at this point covers only the rerouted nets: in trial t09 it
+# read setup +12.7 ps and hold -76.3 ps on a database whose repair view (6_eco_after_repair.txt) reads -59.9
+# and +5.1 ps, since the other nets had no parasitics in it. The finishing stage extracts the routed result.
 
 set report [open $reports/6_eco.txt w]
 puts $report [format "%-34s %10d" "cells new or resized" [dict size $changed]]
