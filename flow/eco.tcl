@@ -131,11 +131,21 @@ foreach net [$block getNets] {
   }
 }
 
+# Setup at SS with scan_en low, after each repair step, in the log.
+proc report_eco_step {step} {
+  set_case_analysis 0 [get_ports scan_en]
+  utl::report [format "ECO: setup WNS %.1f ps, TNS %.1f ns %s" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] / 1000.0}] $step]
+  unset_case_analysis [get_ports scan_en]
+}
+
 # REPAIR
 # Electrical limits first, then setup with scan_en low as in the functional mode, then hold with it free.
 # SLVT is open to the setup repair within the Vt-mix limit that the placement report tracks.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+report_eco_step "after the first electrical repair"
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $slvt_pattern
 set_dont_use $dont_use_cells_timing
@@ -144,6 +154,7 @@ set_dont_use $dont_use_cells_timing
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
+report_eco_step "after setup repair"
 
 # BROADCAST NETS
 # Run r08 ended with slew over the limit on 32 pins at FF, all loads of three buffer nets of 26 to 114 loads
@@ -246,6 +257,7 @@ foreach name $split_nets {
   lappend split_done [format "%s %d loads, %.1f ps, %d groups" $name [llength $load_pins] $worst_slew [llength $groups]]
 }
 utl::report "ECO: [llength $split_done] of [llength $split_nets] nets with $split_min_loads loads or more split, $split_buffers buffers"
+report_eco_step "after the broadcast split"
 set file [open $reports/6_eco_split_nets.txt w]
 puts $file [join $split_done \n]
 close $file
@@ -254,8 +266,10 @@ close $file
 # finishing stage with 52 pins over the limit after this stage, most of them not over it before, so the
 # electrical repair runs again ahead of hold repair.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+report_eco_step "after the second electrical repair"
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
+report_eco_step "after hold repair"
 set_dont_use $dont_use_cells
 
 # SCAN INPUT HOLD
@@ -281,6 +295,7 @@ foreach port [get_ports {scan_in[*]}] {
   }
 }
 utl::report "ECO: $scan_hold_cells delay cells on scan inputs"
+report_eco_step "after the scan input delay cells"
 
 # The repair's own view: extracted parasitics on untouched nets, the Steiner estimate on changed ones.
 set_case_analysis 0 [get_ports scan_en]
