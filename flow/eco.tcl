@@ -131,31 +131,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Setup at SS with scan_en low, after each repair step, in the log.
-proc report_eco_step {step} {
-  set_case_analysis 0 [get_ports scan_en]
-  utl::report [format "ECO: setup WNS %.1f ps, TNS %.1f ns %s" \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] / 1000.0}] $step]
-  unset_case_analysis [get_ports scan_en]
-}
-
-# REPAIR
-# Electrical limits first, then setup with scan_en low as in the functional mode, then hold with it free.
-# SLVT is open to the setup repair within the Vt-mix limit that the placement report tracks.
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-report_eco_step "after the first electrical repair"
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_use $slvt_pattern
-set_dont_use $dont_use_cells_timing
-# A removed buffer merges its two nets' global routes, and with estimated parasitics the merge stopped
-# with GRT-0703 (no segment at a pin) in trial t09's first move; the ECO keeps the buffers that it has.
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
-set_dont_use $dont_use_cells
-unset_case_analysis [get_ports scan_en]
-report_eco_step "after setup repair"
-
 # BROADCAST NETS
 # Run r08 ended with slew over the limit on 32 pins at FF, all loads of three buffer nets of 26 to 114 loads
 # spread across the core (place7910: a BUFx24 with 114 loads and 152.9 ps of wire delay to its farthest
@@ -198,66 +173,101 @@ proc split_by_place {pins size} {
     [split_by_place [lrange $sorted $half end] $size]]
 }
 set split_threshold [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads 0
-  set clock_load 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set clock_load 1
-      }
-    }
-  }
-  if {$loads >= $split_min_loads && !$clock_load} {
-    lappend split_nets [$net getName]
-  }
-}
 set split_buffers 0
 set split_done {}
-foreach name $split_nets {
-  set sta_net [get_nets -quiet $name]
-  if {![llength $sta_net]} {
-    error "ECO: net $name not found in the timer"
-  }
-  set load_pins {}
-  set worst_slew 0.0
-  foreach pin [get_pins -of_objects $sta_net] {
-    if {[get_property $pin direction] ne "input"} {
+proc split_broadcast_nets {step} {
+  set done_before [llength $::split_done]
+  set split_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
       continue
     }
-    lappend load_pins $pin
-    set slew [get_property $pin slew_max]
-    if {$slew ne ""} {
-      set worst_slew [expr {max($worst_slew, $slew)}]
+    set loads 0
+    set clock_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clock_load 1
+        }
+      }
+    }
+    if {$loads >= $::split_min_loads && !$clock_load} {
+      lappend split_nets [$net getName]
     }
   }
-  if {$worst_slew < $split_threshold} {
-    continue
-  }
-  set groups [split_by_place $load_pins $split_group_loads]
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $group {
-      lassign [pin_place $pin] x y
-      incr sum_x $x
-      incr sum_y $y
+  foreach name $split_nets {
+    set sta_net [get_nets -quiet $name]
+    if {![llength $sta_net]} {
+      error "ECO: net $name not found in the timer"
     }
-    set dbu [$block getDefUnits]
-    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
-    insert_buffer -buffer_cell $split_buffer -load_pins $group -location $location \
-      -buffer_name eco_split_$split_buffers -net_name eco_split_net_$split_buffers
-    incr split_buffers
+    set load_pins {}
+    set worst_slew 0.0
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      lappend load_pins $pin
+      set slew [get_property $pin slew_max]
+      if {$slew ne ""} {
+        set worst_slew [expr {max($worst_slew, $slew)}]
+      }
+    }
+    if {$worst_slew < $::split_threshold} {
+      continue
+    }
+    set groups [split_by_place $load_pins $::split_group_loads]
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $group {
+        lassign [pin_place $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set dbu [[ord::get_db_block] getDefUnits]
+      set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+      insert_buffer -buffer_cell $::split_buffer -load_pins $group -location $location \
+        -buffer_name eco_split_$::split_buffers -net_name eco_split_net_$::split_buffers
+      incr ::split_buffers
+    }
+    lappend ::split_done [format "%s %d loads, %.1f ps, %d groups" $name [llength $load_pins] $worst_slew [llength $groups]]
   }
-  lappend split_done [format "%s %d loads, %.1f ps, %d groups" $name [llength $load_pins] $worst_slew [llength $groups]]
+  utl::report "ECO: $step: [expr {[llength $::split_done] - $done_before}] of [llength $split_nets] nets with $::split_min_loads loads or more split"
 }
-utl::report "ECO: [llength $split_done] of [llength $split_nets] nets with $split_min_loads loads or more split, $split_buffers buffers"
-report_eco_step "after the broadcast split"
+# First on the extracted parasitics, before any repair changes these nets: in trial t09 the electrical
+# repair put a BUFx24 (wire21832) ahead of the 114 loads of net7905, whose estimate then stayed under the
+# threshold while the extracted result reached 357.6 ps at FF. Again after the setup repair, on its view.
+
+# Setup at SS with scan_en low, after each repair step, in the log.
+proc report_eco_step {step} {
+  set_case_analysis 0 [get_ports scan_en]
+  utl::report [format "ECO: setup WNS %.1f ps, TNS %.1f ns %s" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+    [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] / 1000.0}] $step]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# REPAIR
+# Electrical limits first, then setup with scan_en low as in the functional mode, then hold with it free.
+# SLVT is open to the setup repair within the Vt-mix limit that the placement report tracks.
+global_route -start_incremental
+split_broadcast_nets "on extracted parasitics"
+report_eco_step "after the first broadcast split"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+report_eco_step "after the first electrical repair"
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $slvt_pattern
+set_dont_use $dont_use_cells_timing
+# A removed buffer merges its two nets' global routes, and with estimated parasitics the merge stopped
+# with GRT-0703 (no segment at a pin) in trial t09's first move; the ECO keeps the buffers that it has.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+report_eco_step "after setup repair"
+
+split_broadcast_nets "after setup repair"
+report_eco_step "after the second broadcast split"
 set file [open $reports/6_eco_split_nets.txt w]
 puts $file [join $split_done \n]
 close $file
