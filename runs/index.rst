@@ -247,3 +247,38 @@ decap and taps, plus macros.
      - not routed
      - not measured
      - :doc:`r08_clean_release`
+   * - t09
+     - 6960a77
+     - ECO stage (parasitics for changed nets, broadcast split after setup
+       repair) and finishing stage on r08's routed database (trial)
+     - -93.1
+     - -20.3
+     - +0.2 (FF)
+     - 0
+     - 0 from the ECO router, first attempt
+     - 13,994.3 + 2,762 (53.8% by the finishing stage's report, which
+       read 53.8% for r08 where the own check reads 53.4%)
+     - :doc:`r09_wire_estimate`
+   * - t09b
+     - b65808d
+     - the same with the split first on extracted parasitics, finishing stage
+       and sign-off on r08's routed database (trial, not a clean checkout)
+     - -58.6
+     - -10.2
+     - -5.4 (FF), -3.3 (TT), one endpoint
+     - 0
+     - 0 from the ECO router after one retry; sign-off DRC passes
+     - 14,000.3 + 2,762 (53.9% by the finishing stage's report)
+     - :doc:`r09_wire_estimate`
+   * - r09
+     - b65808d
+     - whole sign-off from a clean checkout (645a769 to the route, pulled to
+       b65808d for the ECO stage); wire estimate scaled to extraction
+     - -160.5
+     - -19.8
+     - +4.8 (FF)
+     - 0
+     - 0 from the ECO router after one retry; sign-off DRC passes
+     - 13,983 + 2,762 (53.8%, own check; 54.2% by the finishing stage's
+       report)
+     - :doc:`r09_wire_estimate`

@@ -9,34 +9,39 @@ the survivors to shader launch one quad per cycle. It is one flat ASAP7 block,
 `gunwale_hsr`, with ten two-port SRAM macros, built for 1.125 GHz at SS
 (0.63 V, 100 C).
 
-![Floorplan of run r08](doc/images/layout.png)
+![Floorplan of run r09](doc/images/layout.png)
 
-*Run r08: standard cells in blue, the ten SRAM macros in orange (eight depth
+*Run r09: standard cells in blue, the ten SRAM macros in orange (eight depth
 and stencil banks in four facing pairs on the south edge, the scoreboard tags
 in the south-east corner, the output queue on the east edge), `hiz_region`
 (u_coarse) outlined in red under the triangle pins, and each pin group with its
-pin count. Drawn by the `make picture` scripts from r08's final database.*
+pin count. Drawn by the `make picture` scripts from r09's final database.*
 
-**Status: not signed off.** Run r08 is `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout (flow of commit 05a9c85, `runs/r08_clean_release.rst`),
-and its database is the release database. It ends SIGNOFF OPEN: every check
-passes except the two items that stand in `signoff/pending`. Setup at SS misses
-by 123.5 ps, on the coarse walker's take decision into the coarse setup stage's
-result registers, and the slew limit is missed on three buffer nets (3 pins at
-SS by at most 1.0 ps, 32 at FF by at most 19.1 ps). Hold, port register skew,
-capacitance, IR drop, DRC, LVS, equivalence, the bench, gatesim, coverage and
-mutants pass. The project's own clock goals (clk skew 84.2 ps against 60, latest
-clock pin 442.2 ps on aclk against 400, at SS) also miss.
+**Status: not signed off.** Run r09 is `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout (flow of commit b65808d, `runs/r09_wire_estimate.rst`),
+the latest whole run. Its sign-off ends SIGNOFF FAIL: setup at SS misses by
+160.5 ps in the coarse setup stage (open, in `signoff/pending`), and 28 of 863
+port registers lie up to 47.3 ps from the mean clock arrival at SS, against
+44 ps (failed; none in r08). Slew, capacitance and hold now pass at every
+corner, as do DRC, LVS, IR drop, equivalence, the bench, gatesim, coverage and
+mutants. The project's own clock goals (clk skew 88.8 ps against 60, latest
+clock pin 442.1 ps on aclk against 400, at SS) also miss. Release 1.0 (run r08,
+below) stays the release database.
 
-**Best figures.** Run r05 (flow of 9a61b0c, `runs/r05_closure_pass.rst`) has
-the best setup, -68.6 ps, but 76 of its port registers lie more than 44 ps from
-the mean clock arrival, which r07b and r08 close with the tree stage's walk
-through wire buffers. Each attempt on setup since r05 is recorded: an RTL change
-in the coarse setup stage that placed at -83.1 ps and was taken back, and a
-comparison of synthesis settings (`runs/t06_setup_trials.rst`); placement
-against 80 ps of extra uncertainty (`runs/r06_placement_allowance.rst`); and
-the clean-checkout runs r07 and r08, which routed at -119.7 and -150.0 ps
-(`runs/r07_clean_checkout.rst`, `runs/r08_clean_release.rst`).
+**Best figures.** Trial t09b, the present ECO stage run on r08's routed
+database and signed off there (not a clean checkout), has the best setup,
+-58.6 ps, with hold missed by 5.4 ps at FF on one endpoint and one pin 1.9 ps
+over the slew limit. Run r05 (flow of 9a61b0c, `runs/r05_closure_pass.rst`)
+reached -68.6 ps but missed port register skew. Each attempt on setup since
+r05 is recorded: an RTL change in the coarse setup stage that placed at
+-83.1 ps and was taken back, and a comparison of synthesis settings
+(`runs/t06_setup_trials.rst`); placement against 80 ps of extra uncertainty
+(`runs/r06_placement_allowance.rst`); the clean-checkout runs r07 and r08
+(`runs/r07_clean_checkout.rst`, `runs/r08_clean_release.rst`); and the wire
+estimate scaled to extraction with an ECO stage that sees the wires it changes
+(`runs/r09_wire_estimate.rst`), which took r08's routed database from -123.5
+to -58.6 ps but left r09 at -160.5 ps, where its repair's own view read
+-66.2 ps.
 
 **RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a review
@@ -45,30 +50,31 @@ or a failing test. The two changes after run r02 that led to the freeze
 
 ## Targets and results
 
-Figures are from run r08 (clean checkout, flow of 05a9c85) unless the row says
+Figures are from run r09 (clean checkout, flow of b65808d) unless the row says
 otherwise. "sign-off" is the `signoff` command's run in `make signoff` on the
-r08 database; timing is extracted. The last column gives r05's figure where it
-differs.
+r09 database, made again after the pending rows were brought up to r09 (the
+same database and figures); timing is extracted. The last column gives r08's
+figure (release 1.0) where it differs.
 
-| target | specification | measured in r08 | source | r05 |
+| target | specification | measured in r09 | source | r08 |
 |---|---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -123.5 ps, TNS -11.3 ns, 530 of 29,487 endpoints (miss) | sign-off | -68.6 ps, 326 endpoints |
-| AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +172.8 ps (`s_axi_araddr[7]` to `u_csr.s_axi_rdata[31]_reg`) | sign-off | met |
-| hold | 8 ps uncertainty | met at every corner, +2.8 ps at FF | sign-off | +4.9 ps |
-| slew, capacitance | 320 ps at SS | capacitance met; slew over on 3 pins at SS (321.0 ps), 4 at TT and 32 at FF (339.1 ps) (miss) | sign-off | met |
+| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -160.5 ps, TNS -19.8 ns, 732 of 29,487 endpoints (miss; best -58.6 ps in trial t09b) | sign-off | -123.5 ps, 530 endpoints |
+| AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +162.2 ps (`s_axi_araddr[7]` into `u_csr.s_axi_rdata`) | sign-off | +172.8 ps |
+| hold | 8 ps uncertainty | met at every corner, +4.8 ps at FF | sign-off | +2.8 ps |
+| slew, capacitance | 320 ps at SS | met at every corner, worst slew 288.3 ps at FF | sign-off | slew over on 3 pins at SS, 4 at TT, 32 at FF (miss) |
 | sustained quad rate | at least 900 permille | 990 permille | bench, workload run | 990 |
 | bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim 24 of 24 on the synthesized and final netlists | sign-off | pass |
 | coverage | 90% of lines and branches, in CI from freeze | passes | sign-off | passes |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95; 0, 29 and 95 proved equivalent in the functional mode by `make formal` (29 and 95 under stated input assumptions) | sign-off; `make formal` | 27 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95; 0, 29 and 95 proved equivalent in the functional mode by `make formal` (29 and 95 under stated input assumptions) | sign-off; `make formal` | same |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
-| utilization | 53% on the routed database, own check within 1 point | 53.4% (13,860 um2 of cells and 2,762 um2 of macros over 31,120 um2) | `make check-physical` | 53.4% |
+| utilization | 53% on the routed database, own check within 1 point | 53.8% (13,983 um2 of cells and 2,762 um2 of macros over 31,120 um2) | `make check-physical` | 53.4% |
 | outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
-| SLVT share | at most 32% of cells | 11.3% of cells | `make check-physical` | 12.5% |
+| SLVT share | at most 32% of cells | 12.8% of cells | `make check-physical` | 11.3% |
 | cells | about 48,000 planned | 83,095 at synthesis, with 32 register file entries | sign-off | same |
-| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 84.2 ps (SS), 59.2 ps (FF); aclk 61.3 ps (SS); latest clock pin 417.2 ps (clk), 442.2 ps (aclk) at SS: misses | `make check-physical` | 86.3 ps, 413.6 ps |
-| port register skew | sign-off: within 44 ps of the mean | none over at any corner, worst 25.9 ps at SS | sign-off | 76 over (miss) |
-| register clock pin slew | sign-off: 60 ps at TT | met, 49.7 ps | sign-off | met |
-| hold cells | own report | 8,087 HB1xp67 and HB2xp67, 589.5 um2, 15 on paths with less than 50 ps of setup slack | finishing stage | 8,256 |
+| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 88.8 ps (SS), 69.7 ps (FF); aclk 61.4 ps (SS); latest clock pin 418.6 ps (clk), 442.1 ps (aclk) at SS: misses | `make check-physical` | 84.2 ps, 442.2 ps |
+| port register skew | sign-off: within 44 ps of the mean | 28 of 863 over at SS (47.3 ps, `u_tri_in.main_data[25]_reg`), 8 at TT, none at FF (miss) | sign-off | none over |
+| register clock pin slew | sign-off: 60 ps at TT | met, 47.1 ps | sign-off | 49.7 ps |
+| hold cells | own report | 8,063 HB1xp67 and HB2xp67, 587.8 um2, 3 on paths with less than 50 ps of setup slack | finishing stage | 8,087 |
 | scan | 16 chains within 5% | 16 chains of 859 to 860 flops; flush passes on all 16 | `make check-floorplan`, `make scan-shift` | same |
 | reset, four-state | no unknown control output | passes | `make four-state` | passes |
 | floorplan, pins, `hiz_region` | own check | all pass | `make check-floorplan` | pass |
@@ -76,16 +82,16 @@ differs.
 | DRC | no class beyond a stock block's | none beyond stock rules | sign-off | same |
 | LVS | clean | pass | sign-off | pass |
 | equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | sign-off | pass |
-| power | reported | 115.1 mW at TT with the activity of the workload run on the final netlist | sign-off | 114.6 mW |
+| power | reported | 114.6 mW at TT with the activity of the workload run on the final netlist | sign-off | 115.1 mW |
 
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
 their timing is an estimate. `runs/index.rst` lists every run with its record,
-and `runs/signoff.csv` holds the figures of run r08. Every stage runs with
+and `runs/signoff.csv` holds the figures of run r09. Every stage runs with
 8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp). At that
 count a stage repeats its own input exactly, but synthesis names nets
 differently from run to run, so two clean runs place differently (r07 placed
-at +6.9 ps, r08 at +10.8 ps).
+at +6.9 ps, r08 at +10.8 ps; r09, on the scaled wire estimate, at -7.7 ps).
 
 ## Using it
 
@@ -141,7 +147,9 @@ rows and recorded figures only).
 | `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF OPEN: 26 passed; open: slack, electrical; lock passes; record wrote 17 figures to `runs/signoff.csv`. Own checks: four-state, scan shift and the floorplan check pass; the physical check fails clk skew and insertion at SS and aclk skew and insertion at SS |
 | `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 27 passed; failed: slack, electrical (the release bars turn the two pending rows into failures); the same figures as above |
 
-Open items, each in `signoff/pending` with its figure:
+Open items at release 1.0, with r08's figures (`signoff/pending` now carries
+r09's; in r09 the slew item passes at every corner and port register skew
+fails):
 
 - setup at SS: -123.5 ps in r08 (530 endpoints, -11.3 ns), best -68.6 ps in
   r05; the worst path runs from the coarse walker's take decision
@@ -164,4 +172,6 @@ Open items, each in `signoff/pending` with its figure:
   SI pins in runs r07, r08t and r08, and passed on its second attempt, which
   frees the nets on those cells. Trial t08 stopped at the same pin as r08 and
   then at a second one, so the missing access points come with the routed
-  database; their cause was not looked into.
+  database; their cause was not looked into. Since then r09 stopped once at a
+  D pin (`u_coarse.u_setup.out_triangle\[70\]_reg/D`), t09b once, and trial
+  t10 once at an SE pin; each routed on its second attempt.
