@@ -282,3 +282,13 @@ decap and taps, plus macros.
      - 13,983 + 2,762 (53.8%, own check; 54.2% by the finishing stage's
        report)
      - :doc:`r09_wire_estimate`
+   * - t10
+     - b65808d
+     - a second ECO round on r09's ECO database, finishing stage (trial)
+     - -236.5
+     - -33.1
+     - +5.1 (FF)
+     - 0
+     - 0 from the ECO router after one retry
+     - 14,136.9 + 2,762 (54.3% by the finishing stage's report)
+     - :doc:`r09_wire_estimate`
