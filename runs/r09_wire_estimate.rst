@@ -433,13 +433,18 @@ ps, and a second round loses another 76.0 ps. In every run the repair's view
 after the repairs is better than the extracted result (27.4, 33.2, 94.3 and
 146.7 ps for t09b, t09, r09 and t10). The worst paths after r09 and t10 are
 long chains of cells in the coarse setup stage with no single large step.
-A likely reason, not tested: if the resizer estimates again each net on a
-cell that it resizes or swaps, such a net loses its extracted parasitics for
-the Steiner estimate, which reads long nets on M2 and M3 too well (cause 3's
-net21815), and the repair gains in its view by touching cells on a long path.
-The next step is to test that on one resized cell, and then an ECO
-repair that keeps each touched net's extracted parasitics, scaled for the new
-pin loads, or repair rounds short enough that extraction follows each one,
+One reason was tested and ruled out. In a scratch session on r08's routed
+database with the ECO stage's parasitics setup, a setup repair limited to
+sizing and Vt swaps (no buffers, no clones, no pin swaps) took setup from
+-150.0 to -86.6 ps (1,487 cells: 245 upsized, 1,242 swapped), and reading the
+extracted SPEF again over the same cells gave -86.6 ps as well: the repair
+keeps the extracted parasitics of the nets on cells that it only resizes. The
+gap therefore lies in what happens after such a repair in the stage: the new
+buffers' nets timed on the estimate, legalization of cells that changed
+width, and the rerouting of every net on those cells (1,955 nets in r09, whose
+new wires are extracted only at the finishing stage). Which of these costs
+most was not measured. The next step is to measure each on one database
+(Vt swaps alone, which move and reroute nothing; then sizing; then buffering),
 judged by the extracted result, not by the repair's view. The ECO stage of
 b65808d stays in the flow since it closed the slew misses and is the stage
 that r09 signed off with.
