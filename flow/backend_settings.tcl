@@ -25,14 +25,19 @@ set clock_cluster_diameter 30 ;# um
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 25 ;# ps, one BUFx4 driving another at the slow corner (13 ps at the fast one)
-set clock_leaf_tolerance 30 ;# ps from the mean register latency at the slow corner
-set clock_retap_reach 75 ;# um from a leaf buffer to the driver of its new trunk net
+# Run r09's tree stage moved 14 leaves with a tolerance of 30 ps and a reach of 75 um, and left the triangle
+# input's main entry leaves 44 to 50 ps late at SS (no trunk in reach was early enough); after routing 28 port
+# registers were over the specification's 44 ps from their mean. On r09's placement, 20 ps, 150 um and six
+# passes (trial t12) made 178 moves behind 534 padding buffers, and the port register farthest from its mean
+# came to 28.7 ps at the tree stage (48.0 ps in r09); the register tree's range at SS went from 80.4 to 69.5 ps.
+set clock_leaf_tolerance 20 ;# ps from the mean register latency at the slow corner
+set clock_retap_reach 150 ;# um from a leaf buffer to the driver of its new trunk net
 set clock_wire_delay 0.15 ;# ps per um of M5 clock wire with a buffer load, slow corner
 set clock_retap_max_pads 14
 set clock_macro_advance 60 ;# ps ahead of the mean at the slow corner, for register file clock pins
 set clock_straggler_tolerance 40 ;# ps from the mean register latency at the slow corner
 set clock_straggler_reach 40 ;# um from a register to the driver of its new leaf
-set clock_retap_passes 4
+set clock_retap_passes 6
 set clock_leaf_slew 90 ;# ps at SS at a register clock pin, about 60 ps at the typical corner
 set clock_trunk_rule clock_trunk
 set clock_gate_cluster_size 20 ;# registers, one leaf cluster
