@@ -173,9 +173,21 @@ proc split_by_place {pins size} {
     [split_by_place [lrange $sorted $half end] $size]]
 }
 set split_threshold [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+# CRITICAL BROADCAST NETS
+# The repair times a net that it changes on the Steiner estimate again, and for a net with many loads that
+# estimate is far too fast. On run r09's final database the 1,604 nets that its ECO rerouted read 0.5 ps more
+# wire delay extracted than estimated on average, but nets of 19 to 60 loads in the coarse setup stage read
+# 10 to 41 ps more (net14270: 60 loads, 79.8 ps extracted, 44.3 ps estimated, 243 ps of slew), and had read
+# the same before the ECO on its routed database. Once the repair resized any of their loads it saw them at
+# the estimate. So, on the extracted parasitics only, a net on a failing setup path (its driver's slack
+# below zero at SS) is split as well when a load's slew reaches $split_critical_slew. On r09's routed database
+# (trial t13) that split 33 nets with 110 buffers, and the finishing stage read -156.8 ps and -13.8 ns of
+# TNS, against r09's -160.5 ps and -19.8 ns.
+set split_critical_slew 150 ;# ps at either corner
+set split_critical_min_loads 17 ;# two groups at least
 set split_buffers 0
 set split_done {}
-proc split_broadcast_nets {step} {
+proc split_broadcast_nets {step {critical 0}} {
   set done_before [llength $::split_done]
   set split_nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -192,7 +204,7 @@ proc split_broadcast_nets {step} {
         }
       }
     }
-    if {$loads >= $::split_min_loads && !$clock_load} {
+    if {!$clock_load && ($loads >= $::split_min_loads || ($critical && $loads >= $::split_critical_min_loads))} {
       lappend split_nets [$net getName]
     }
   }
@@ -213,8 +225,18 @@ proc split_broadcast_nets {step} {
         set worst_slew [expr {max($worst_slew, $slew)}]
       }
     }
-    if {$worst_slew < $::split_threshold} {
-      continue
+    if {$worst_slew < $::split_threshold || [llength $load_pins] < $::split_min_loads} {
+      if {!$critical || $worst_slew < $::split_critical_slew} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+      if {![llength $driver]} {
+        continue
+      }
+      set slack [get_property [lindex $driver 0] slack_max]
+      if {$slack eq "" || $slack >= 0} {
+        continue
+      }
     }
     set groups [split_by_place $load_pins $::split_group_loads]
     foreach group $groups {
@@ -233,7 +255,7 @@ proc split_broadcast_nets {step} {
     }
     lappend ::split_done [format "%s %d loads, %.1f ps, %d groups" $name [llength $load_pins] $worst_slew [llength $groups]]
   }
-  utl::report "ECO: $step: [expr {[llength $::split_done] - $done_before}] of [llength $split_nets] nets with $::split_min_loads loads or more split"
+  utl::report "ECO: $step: [expr {[llength $::split_done] - $done_before}] of [llength $split_nets] nets with [expr {$critical ? $::split_critical_min_loads : $::split_min_loads}] loads or more split"
 }
 # First on the extracted parasitics, before any repair changes these nets: in trial t09 the electrical
 # repair put a BUFx24 (wire21832) ahead of the 114 loads of net7905, whose estimate then stayed under the
@@ -252,7 +274,9 @@ proc report_eco_step {step} {
 # Electrical limits first, then setup with scan_en low as in the functional mode, then hold with it free.
 # SLVT is open to the setup repair within the Vt-mix limit that the placement report tracks.
 global_route -start_incremental
-split_broadcast_nets "on extracted parasitics"
+set_case_analysis 0 [get_ports scan_en]
+split_broadcast_nets "on extracted parasitics" 1
+unset_case_analysis [get_ports scan_en]
 report_eco_step "after the first broadcast split"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_eco_step "after the first electrical repair"
