@@ -638,6 +638,8 @@ set_dont_use $dont_use_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZATION
+# Repair and hold buffers among u_coarse's cells join its region before they are legalized.
+utl::report "region: [join_region $block [$block findGroup $hiz_region_name]] cells joined"
 detailed_placement
 check_placement -verbose
 write_db $build_dir/5_cts.odb

@@ -360,6 +360,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New cells among u_coarse's cells join its region first, or the legalizer pushes them out of it.
+set region_joined [join_region $block [$block findGroup $hiz_region_name]]
+utl::report "ECO: $region_joined new cells joined the region"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -438,4 +441,5 @@ puts $report [format "%-34s %10d" "nets rerouted" [dict size $rerouted]]
 puts $report [format "%-34s %10d" "delay cells on scan inputs" $scan_hold_cells]
 puts $report [format "%-34s %10d" "broadcast nets split" [llength $split_done]]
 puts $report [format "%-34s %10d" "buffers on split nets" $split_buffers]
+puts $report [format "%-34s %10d" "new cells joined to the region" $region_joined]
 close $report

@@ -65,6 +65,59 @@ set hiz_region_cell_density 0.5
 set hiz_region_width_share 0.6 ;# of the triangle pin span
 set hiz_region_height_share 0.55 ;# of the height above the bank row
 
+# REGION MEMBERS
+# Buffers that a repair adds inside u_coarse join no group, and the legalizer keeps every cell that is not a
+# member out of the region, so it would push them outside and stretch the one-cycle update loop. A new cell
+# joins the region's group when its name carries the u_coarse path, or when it is a buffer, inverter or delay
+# cell inside the region and every cell it connects to is already a member. Buffers that placement left
+# outside the region stay out: with 567 of them pulled in, legalization failed (DPL-0017) on a register
+# inside the region. Up to run r09 only placement called it; the tree stage, the repair at global route and
+# the ECO legalized their new buffers without it (r09: 3,891 um2 of members inside the region at every stage,
+# no other cell inside, 51% of its area). In run r09's ECO a BUFx2 that the setup
+# repair put beside u_coarse.u_setup.first_b[0]_reg was legalized 27 um away, just below the region's edge,
+# and the net to it was routed over M7. Every stage that legalizes new cells calls it, and the log gives the
+# count. Returns the number of cells that joined.
+proc join_region {block group} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set count 0
+  set joined 1
+  while {$joined} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set member [regexp {^u_coarse[./]} [string map {\\ {}} [$inst getName]]]
+      set bbox [$inst getBBox]
+      set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && \
+        [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+      if {!$member && $inside && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set member 1
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {[llength [$net getBTerms]]} {
+            set member 0
+          }
+          foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne $group} {
+              set member 0
+            }
+          }
+        }
+      }
+      if {$member} {
+        $group addInst $inst
+        incr count
+        set joined 1
+      }
+    }
+  }
+  return $count
+}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7

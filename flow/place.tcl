@@ -59,52 +59,10 @@ proc repair_setup {} {
 }
 
 # REGION MEMBERS
-# Buffers that placement and repair added inside u_coarse join no group, so the legalizer would push
-# them out of the region and stretch the one-cycle update loop. A new cell joins the region's group
-# when its name carries the u_coarse path, or when it lies inside the region and every cell it connects
-# to is already a member. Buffers that placement left outside the region stay out: with 567 of them
-# pulled in, legalization failed (DPL-0017) on a register inside the region.
-proc join_region {block group} {
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  set joined 1
-  while {$joined} {
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set member [regexp {^u_coarse[./]} [string map {\\ {}} [$inst getName]]]
-      set bbox [$inst getBBox]
-      set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && \
-        [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
-      if {!$member && $inside && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set member 1
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-          }
-          if {[llength [$net getBTerms]]} {
-            set member 0
-          }
-          foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst && [[$other getInst] getGroup] ne $group} {
-              set member 0
-            }
-          }
-        }
-      }
-      if {$member} {
-        $group addInst $inst
-        set joined 1
-      }
-    }
-  }
-}
-
+# join_region (flow/layout_settings.tcl) keeps the repair's new buffers inside the region.
 set group [$block findGroup $hiz_region_name]
 repair_setup
-join_region $block $group
+utl::report "region: [join_region $block $group] cells joined"
 
 # LEGALIZATION
 # Legalization moved cells of the depth register file loop by enough to cost about 90 ps, so the
@@ -128,7 +86,7 @@ report_outside $block $group
 detailed_placement
 estimate_parasitics -placement
 repair_setup
-join_region $block $group
+utl::report "region: [join_region $block $group] cells joined"
 report_outside $block $group
 detailed_placement
 optimize_mirroring

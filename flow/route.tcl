@@ -49,6 +49,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   set_dont_use $dont_use_cells
+  utl::report "region: [join_region $block [$block findGroup $hiz_region_name]] cells joined"
   detailed_placement
   check_placement -verbose
   global_route -congestion_iterations $route_congestion_iterations -verbose \
