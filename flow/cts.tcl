@@ -393,6 +393,9 @@ proc retap_buffer {buffer net pads} {
     [$pad findITerm Y] connect $pad_net
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
+    if {[$buffer getGroup] ne "NULL" || [in_region $pad]} {
+      [[ord::get_db_block] findGroup $::hiz_region_name] addInst $pad
+    }
     lappend created $pad
     set net $pad_net
   }
@@ -408,6 +411,43 @@ proc remove_pads {pads} {
     odb::dbNet_destroy $net
   }
 }
+
+# CLOCK BUFFERS IN THE REGION
+# The legalizer keeps every cell that is not a member of u_coarse's region out of it. The tree builder puts
+# leaf and gate subtree buffers at their sinks' centre, inside the region for u_coarse's registers, and the
+# retap passes below measured them there; the final legalization then pushed them out of the region. In run
+# r10 the registers behind clock gates of u_coarse.u_hiz (min_clk of g_class[1]) were retapped behind padding
+# buffers inside the region and came out of the stage 82 ps after the mean. Every clock buffer inside the
+# region joins its group, and the tree is legalized before it is measured; padding buffers join as they are
+# made. On r10's placement (trial t16) 573 clock buffers joined, and the register clock pins at SS spread
+# over 51.9 ps at the stage's end, against 111.5 ps in r10 and 80.4 ps in r09.
+proc in_region {inst} {
+  set box [lindex [[[[ord::get_db_block] findGroup $::hiz_region_name] getRegion] getBoundaries] 0]
+  set bbox [$inst getBBox]
+  return [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && \
+    [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+}
+proc join_clock_buffers {} {
+  set group [[ord::get_db_block] findGroup $::hiz_region_name]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst getGroup] eq "NULL" && [is_clock_buffer $inst] && [in_region $inst]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  return $count
+}
+utl::report "Clock: [join_clock_buffers] clock buffers joined the region"
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -638,7 +678,9 @@ set_dont_use $dont_use_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZATION
-# Repair and hold buffers among u_coarse's cells join its region before they are legalized.
+# Repair and hold buffers among u_coarse's cells join its region before they are legalized, and so do the
+# clock buffers that the passes above added inside it.
+utl::report "Clock: [join_clock_buffers] more clock buffers joined the region"
 utl::report "region: [join_region $block [$block findGroup $hiz_region_name]] cells joined"
 detailed_placement
 check_placement -verbose
