@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-# One thread count for every stage, so that a run repeats exactly.
+# One thread count for every stage, so that a stage repeats its own input exactly (synthesis itself does not
+# repeat its netlist from run to run: README, runs/r10_region_members.rst).
 NUM_THREADS := 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3

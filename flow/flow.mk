@@ -1,6 +1,7 @@
 BUILD ?= build/flow
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-# One thread count for every stage, so that a run repeats exactly.
+# One thread count for every stage, so that a stage repeats its own input exactly (synthesis itself does not
+# repeat its netlist from run to run: README, runs/r10_region_members.rst).
 NUM_THREADS := 8
 YOSYS ?= yosys
 OPENROAD ?= openroad

@@ -292,3 +292,79 @@ decap and taps, plus macros.
      - 0 from the ECO router after one retry
      - 14,136.9 + 2,762 (54.3% by the finishing stage's report)
      - :doc:`r09_wire_estimate`
+   * - t11
+     - b60c5b0 with -skip_buffering -skip_gate_cloning
+     - ECO setup repair without buffering or cloning on r09's routed
+       database (trial); its detailed route was killed for memory
+     - -101.1 (repair's own view)
+     - -5.1 (repair's own view)
+     - not reached
+     - 0
+     - not routed
+     - not reached
+     - :doc:`r10_region_members`
+   * - t12
+     - b60c5b0 with the tree settings of 64d5d53
+     - tree stage and global route on r09's placement (trial)
+     - -126.6 (global route, after its repair)
+     - -55.4
+     - +1.4 (FF)
+     - 0
+     - not routed (stopped)
+     - 14,001.8 + 2,762 after the tree stage
+     - :doc:`r10_region_members`
+   * - t13
+     - b60c5b0 with the ECO script of 742ad59
+     - ECO and finishing stage on r09's routed database (trial)
+     - -156.8
+     - -13.8
+     - +5.0 (FF)
+     - 0
+     - 0 from the ECO router, first attempt
+     - 14,119.5 + 2,762 (54.2% by the finishing stage's report)
+     - :doc:`r10_region_members`
+   * - t14
+     - b60c5b0 with a fanout limit of 16 in placement
+     - placement, tree stage and global route from r09's power grid
+       database (trial, not taken)
+     - -110.1 (global route, before its repair)
+     - -51.4
+     - -22.9 (FF, before repair)
+     - 0
+     - not routed (stopped)
+     - 12,762.0 + 2,762 after placement
+     - :doc:`r10_region_members`
+   * - t15
+     - 8eaaecf
+     - ECO and finishing stage on r09's routed database (trial)
+     - -99.1
+     - -9.7
+     - +5.0 (FF)
+     - 0
+     - 0 from the ECO router, first attempt
+     - 14,119.5 + 2,762 (54.2% by the finishing stage's report)
+     - :doc:`r10_region_members`
+   * - r10
+     - 8eaaecf
+     - whole sign-off from a clean checkout; repair buffers kept in
+       u_coarse's region, broadcast nets on failing paths split, tree
+       tolerance 20 ps
+     - -59.3
+     - -6.3
+     - -10.4 (SS), -7.4 (TT), -5.2 (FF)
+     - 0
+     - 0 from the ECO router after one retry; sign-off DRC passes
+     - 13,881 + 2,762 (53.5%, own check; 53.9% by the finishing stage's
+       report)
+     - :doc:`r10_region_members`
+   * - t16
+     - 8eaaecf with the tree stage of 624bc13
+     - tree stage on r10's placement, route, ECO and finishing stages
+       (trial)
+     - -32.6 (finishing stage)
+     - -0.53
+     - +4.8 (FF)
+     - 0
+     - 0 from the ECO router, first attempt
+     - 13,935.1 + 2,762 (53.7% by the finishing stage's report)
+     - :doc:`r10_region_members`

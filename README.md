@@ -9,39 +9,43 @@ the survivors to shader launch one quad per cycle. It is one flat ASAP7 block,
 `gunwale_hsr`, with ten two-port SRAM macros, built for 1.125 GHz at SS
 (0.63 V, 100 C).
 
-![Floorplan of run r09](doc/images/layout.png)
+![Floorplan of run r10](doc/images/layout.png)
 
-*Run r09: standard cells in blue, the ten SRAM macros in orange (eight depth
+*Run r10: standard cells in blue, the ten SRAM macros in orange (eight depth
 and stencil banks in four facing pairs on the south edge, the scoreboard tags
 in the south-east corner, the output queue on the east edge), `hiz_region`
 (u_coarse) outlined in red under the triangle pins, and each pin group with its
-pin count. Drawn by the `make picture` scripts from r09's final database.*
+pin count. Drawn by the `make picture` scripts from r10's final database.*
 
-**Status: not signed off.** Run r09 is `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout (flow of commit b65808d, `runs/r09_wire_estimate.rst`),
-the latest whole run. Its sign-off ends SIGNOFF FAIL: setup at SS misses by
-160.5 ps in the coarse setup stage (open, in `signoff/pending`), and 28 of 863
-port registers lie up to 47.3 ps from the mean clock arrival at SS, against
-44 ps (failed; none in r08). Slew, capacitance and hold now pass at every
-corner, as do DRC, LVS, IR drop, equivalence, the bench, gatesim, coverage and
-mutants. The project's own clock goals (clk skew 88.8 ps against 60, latest
-clock pin 442.1 ps on aclk against 400, at SS) also miss. Release 1.0 (run r08,
-below) stays the release database.
+**Status: not signed off.** Run r10 is `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout (flow of commit 8eaaecf,
+`runs/r10_region_members.rst`), the latest whole run. Its sign-off ends
+SIGNOFF OPEN, 27 passed, with one item open in `signoff/pending`: slack. Setup
+at SS misses by 59.3 ps (489 endpoints, -6.3 ns) in u_coarse.u_hiz, and hold
+misses by up to 10.4 ps at SS, 7.4 ps at TT and 5.2 ps at FF on nine
+clk-to-aclk paths into `u_csr.s_axi_rdata`. Port register skew now passes
+(42.96 ps against 44.4 ps at SS; r09 failed it), as do slew, capacitance,
+DRC, LVS, IR drop, equivalence, the bench, gatesim, coverage and mutants. The
+project's own clock goals miss (`make check-physical`: clk skew 113.0 ps
+against 60, latest clock pin 444.3 ps on aclk against 400, at SS). Release 1.0
+(run r08, below) stays the release database.
 
-**Best figures.** Trial t09b, the present ECO stage run on r08's routed
-database and signed off there (not a clean checkout), has the best setup,
--58.6 ps, with hold missed by 5.4 ps at FF on one endpoint and one pin 1.9 ps
-over the slew limit. Run r05 (flow of 9a61b0c, `runs/r05_closure_pass.rst`)
-reached -68.6 ps but missed port register skew. Each attempt on setup since
-r05 is recorded: an RTL change in the coarse setup stage that placed at
--83.1 ps and was taken back, and a comparison of synthesis settings
-(`runs/t06_setup_trials.rst`); placement against 80 ps of extra uncertainty
-(`runs/r06_placement_allowance.rst`); the clean-checkout runs r07 and r08
-(`runs/r07_clean_checkout.rst`, `runs/r08_clean_release.rst`); and the wire
-estimate scaled to extraction with an ECO stage that sees the wires it changes
-(`runs/r09_wire_estimate.rst`), which took r08's routed database from -123.5
-to -58.6 ps but left r09 at -160.5 ps, where its repair's own view read
--66.2 ps.
+**Best figures.** Run r10's -59.3 ps is the best setup figure of a clean
+checkout; trial t09b (the ECO stage on r08's routed database, signed off
+there, not a clean checkout) read -58.6 ps with hold missed by 5.4 ps at FF.
+Every attempt on setup is recorded: an RTL change in the coarse setup stage
+that placed at -83.1 ps and was taken back, and a comparison of synthesis
+settings (`runs/t06_setup_trials.rst`); placement against 80 ps of extra
+uncertainty (`runs/r06_placement_allowance.rst`); the clean-checkout runs r07
+and r08 (`runs/r07_clean_checkout.rst`, `runs/r08_clean_release.rst`); the
+wire estimate scaled to extraction with an ECO stage that sees the wires it
+changes (`runs/r09_wire_estimate.rst`, r09 at -160.5 ps); and the repair
+buffers kept inside u_coarse's region, with broadcast nets on failing paths
+split on extracted parasitics (`runs/r10_region_members.rst`). The tree
+stage's fix that came after r10 (624bc13: clock buffers inside the region
+join it before the tree is measured) is in the flow, but no clean run has
+used it yet; its trial t16, on r10's placement and not a clean checkout,
+ended the finishing stage at -32.6 ps (same record).
 
 **RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a review
@@ -50,31 +54,30 @@ or a failing test. The two changes after run r02 that led to the freeze
 
 ## Targets and results
 
-Figures are from run r09 (clean checkout, flow of b65808d) unless the row says
-otherwise. "sign-off" is the `signoff` command's run in `make signoff` on the
-r09 database, made again after the pending rows were brought up to r09 (the
-same database and figures); timing is extracted. The last column gives r08's
-figure (release 1.0) where it differs.
+Figures are from run r10 (clean checkout, flow of 8eaaecf) unless the row says
+otherwise. "sign-off" is the `signoff` command's run in r10's
+`make signoff`; timing is extracted. The last column gives run r09's figure
+where it differs.
 
-| target | specification | measured in r09 | source | r08 |
+| target | specification | measured in r10 | source | r09 |
 |---|---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -160.5 ps, TNS -19.8 ns, 732 of 29,487 endpoints (miss; best -58.6 ps in trial t09b) | sign-off | -123.5 ps, 530 endpoints |
-| AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +162.2 ps (`s_axi_araddr[7]` into `u_csr.s_axi_rdata`) | sign-off | +172.8 ps |
-| hold | 8 ps uncertainty | met at every corner, +4.8 ps at FF | sign-off | +2.8 ps |
-| slew, capacitance | 320 ps at SS | met at every corner, worst slew 288.3 ps at FF | sign-off | slew over on 3 pins at SS, 4 at TT, 32 at FF (miss) |
+| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -59.3 ps, TNS -6.3 ns, 489 of 29,487 endpoints (miss), worst into the enable of a clock gate in u_coarse.u_hiz | sign-off | -160.5 ps, 732 endpoints |
+| AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +199.4 ps (`s_axi_araddr[7]` into `u_csr.s_axi_rdata`) | sign-off | +162.2 ps |
+| hold | 8 ps uncertainty | miss: -10.4 ps at SS (6 endpoints), -7.4 ps at TT and -5.2 ps at FF (9), clk to aclk into `u_csr.s_axi_rdata` | sign-off | met, +4.8 ps at FF |
+| slew, capacitance | 320 ps at SS | met at every corner, worst slew 287.7 ps at FF | sign-off | 288.3 ps |
 | sustained quad rate | at least 900 permille | 990 permille | bench, workload run | 990 |
 | bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim 24 of 24 on the synthesized and final netlists | sign-off | pass |
 | coverage | 90% of lines and branches, in CI from freeze | passes | sign-off | passes |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95; 0, 29 and 95 proved equivalent in the functional mode by `make formal` (29 and 95 under stated input assumptions) | sign-off; `make formal` | same |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
-| utilization | 53% on the routed database, own check within 1 point | 53.8% (13,983 um2 of cells and 2,762 um2 of macros over 31,120 um2) | `make check-physical` | 53.4% |
+| utilization | 53% on the routed database, own check within 1 point | 53.5% (13,881 um2 of cells and 2,762 um2 of macros over 31,120 um2) | `make check-physical` | 53.8% |
 | outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
-| SLVT share | at most 32% of cells | 12.8% of cells | `make check-physical` | 11.3% |
+| SLVT share | at most 32% of cells | 11.6% of cells | `make check-physical` | 12.8% |
 | cells | about 48,000 planned | 83,095 at synthesis, with 32 register file entries | sign-off | same |
-| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 88.8 ps (SS), 69.7 ps (FF); aclk 61.4 ps (SS); latest clock pin 418.6 ps (clk), 442.1 ps (aclk) at SS: misses | `make check-physical` | 84.2 ps, 442.2 ps |
-| port register skew | sign-off: within 44 ps of the mean | 28 of 863 over at SS (47.3 ps, `u_tri_in.main_data[25]_reg`), 8 at TT, none at FF (miss) | sign-off | none over |
-| register clock pin slew | sign-off: 60 ps at TT | met, 47.1 ps | sign-off | 49.7 ps |
-| hold cells | own report | 8,063 HB1xp67 and HB2xp67, 587.8 um2, 3 on paths with less than 50 ps of setup slack | finishing stage | 8,087 |
+| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 113.0 ps (SS), 64.5 ps (FF); aclk 61.5 ps (SS); latest clock pin 432.0 ps (clk), 444.3 ps (aclk) at SS: misses | `make check-physical` | 88.8 ps, 442.1 ps |
+| port register skew | sign-off: within 44 ps of the mean | met, worst 43.0 ps at SS (`u_coarse.slice_gy_next[5]_reg`) | sign-off | 28 of 863 over at SS (miss) |
+| register clock pin slew | sign-off: 60 ps at TT | met, 46.4 ps | sign-off | 47.1 ps |
+| hold cells | own report | 8,865 HB1xp67 and HB2xp67, 646.3 um2, 5 on paths with less than 50 ps of setup slack | finishing stage | 8,063 |
 | scan | 16 chains within 5% | 16 chains of 859 to 860 flops; flush passes on all 16 | `make check-floorplan`, `make scan-shift` | same |
 | reset, four-state | no unknown control output | passes | `make four-state` | passes |
 | floorplan, pins, `hiz_region` | own check | all pass | `make check-floorplan` | pass |
@@ -82,16 +85,19 @@ figure (release 1.0) where it differs.
 | DRC | no class beyond a stock block's | none beyond stock rules | sign-off | same |
 | LVS | clean | pass | sign-off | pass |
 | equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | sign-off | pass |
-| power | reported | 114.6 mW at TT with the activity of the workload run on the final netlist | sign-off | 115.1 mW |
+| power | reported | 115.5 mW at TT with the activity of the workload run on the final netlist | sign-off | 114.6 mW |
 
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
 their timing is an estimate. `runs/index.rst` lists every run with its record,
-and `runs/signoff.csv` holds the figures of run r09. Every stage runs with
+and `runs/signoff.csv` holds the figures of run r10. Every stage runs with
 8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp). At that
 count a stage repeats its own input exactly, but synthesis names nets
 differently from run to run, so two clean runs place differently (r07 placed
-at +6.9 ps, r08 at +10.8 ps; r09, on the scaled wire estimate, at -7.7 ps).
+at +6.9 ps, r08 at +10.8 ps; r09, on the scaled wire estimate, at -7.7 ps,
+and r10, with the same placement inputs in function, at +6.9 ps). Two
+syntheses of one checkout started side by side also wrote different netlists
+(`runs/r10_region_members.rst`).
 
 ## Using it
 
@@ -148,8 +154,8 @@ rows and recorded figures only).
 | `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 27 passed; failed: slack, electrical (the release bars turn the two pending rows into failures); the same figures as above |
 
 Open items at release 1.0, with r08's figures (`signoff/pending` now carries
-r09's; in r09 the slew item passes at every corner and port register skew
-fails):
+r10's; in r10 the slew item and port register skew pass at every corner, and
+hold misses on nine clk-to-aclk paths):
 
 - setup at SS: -123.5 ps in r08 (530 endpoints, -11.3 ns), best -68.6 ps in
   r05; the worst path runs from the coarse walker's take decision
@@ -173,5 +179,7 @@ fails):
   frees the nets on those cells. Trial t08 stopped at the same pin as r08 and
   then at a second one, so the missing access points come with the routed
   database; their cause was not looked into. Since then r09 stopped once at a
-  D pin (`u_coarse.u_setup.out_triangle\[70\]_reg/D`), t09b once, and trial
-  t10 once at an SE pin; each routed on its second attempt.
+  D pin (`u_coarse.u_setup.out_triangle\[70\]_reg/D`), t09b once, trial
+  t10 once at an SE pin, and r10 once at an SE pin
+  (`u_coarse.u_setup.first_span_y\[27\]_reg/SE`); each routed on its second
+  attempt.
