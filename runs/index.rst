@@ -361,9 +361,10 @@ decap and taps, plus macros.
      - 8eaaecf with the tree stage of 624bc13
      - tree stage on r10's placement, route, ECO and finishing stages
        (trial)
-     - -32.6 (finishing stage)
+     - -32.6 (sign-off on the trial database; the finishing stage read
+       the same)
      - -0.53
-     - +4.8 (FF)
+     - +4.8 (FF), met at every corner
      - 0
      - 0 from the ECO router, first attempt
      - 13,935.1 + 2,762 (53.7% by the finishing stage's report)

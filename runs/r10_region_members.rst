@@ -189,14 +189,48 @@ stage of 624bc13); none is a clean checkout.
        swaps, 930 nets rerouted, 16 cells joined to the region); 0 router
        violations on the first attempt; finishing stage -32.6 ps, TNS
        -0.53 ns, hold +4.8 ps (FF), 53.7% by its report. Sign-off on this
-       database: see the next section.
+       database: -32.6 ps, hold met (next section).
 
 Trial t16 sign-off
 ------------------
 
-``signoff run signoff/gunwale_hsr.toml -j 8`` on t16's final database, in
-t16's clone (no lock to compare there; its pending rows are r09's): not
-finished when this record was written.
+``signoff run signoff/gunwale_hsr.toml -j 8 --out <trial folder>`` on t16's
+final database and r10's synthesis netlist, in t16's clone (no lock to
+compare there; its pending rows and ``runs/signoff.csv`` were r09's): SIGNOFF
+FAIL, 26 passed; open: slack; failed: record, which compared the setup slack
+and wire length with r09's figures. Not a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r10
+     - t16
+   * - setup, func, SS
+     - -59.3 ps, 489 endpoints, -6.28 ns
+     - -32.6 ps, 60 endpoints, -0.53 ns
+       (``u_coarse.slice_started[3]_reg`` to ``u_coarse.a_plane_min[37]_reg``)
+   * - hold
+     - -10.4 ps (SS), -7.4 ps (TT), -5.2 ps (FF)
+     - met at every corner: +6.9 ps (SS), +6.2 ps (TT), +4.8 ps (FF)
+   * - port registers, worst offset from the mean at SS
+     - 43.0 ps
+     - 26.7 ps (``u_tri_in.main_data[372]_reg``)
+   * - register clock pin slew (TT)
+     - 46.4 ps
+     - 48.0 ps
+   * - slew, capacitance
+     - met
+     - met; worst slew 285.1 ps at SS
+   * - DRC, LVS, IR, equivalence, bench, gatesim, coverage, mutants, clocks
+     - pass
+     - pass; IR 1.36% (VDD), 1.42% (VSS)
+   * - power (TT, workload activity)
+     - 115.5 mW
+     - 114.9 mW
+
+t16's -32.6 ps is the best setup figure of the project, and its hold is met
+at every corner; it is a trial on r10's placement, not a clean checkout.
 
 r10 stages
 ----------
@@ -318,7 +352,8 @@ Open after r10
 
 - Setup at SS. r10's worst paths end at clock gate enables in
   ``u_coarse.u_hiz``, launched from a late branch that 624bc13 answers
-  (trial t16: -32.6 ps at the finishing stage); with the gates' clock pins
+  (trial t16: -32.6 ps at sign-off, 60 endpoints, the worst now in the coarse
+  walker's plane registers); with the gates' clock pins
   one gate and a subtree ahead of their registers, enable paths keep less
   time than register paths, and the gate tree and the register tree part at
   the clock port, so such paths get no reconvergence credit. Not yet looked
@@ -328,13 +363,16 @@ Open after r10
   extracted it ends 37.3 ps behind, so the flow's hold repair at the tree
   stage did not see these paths short. The ECO's hold repair, on extracted
   parasitics, left +5.1 ps at FF in its own view; sign-off reads -5.2 ps at
-  FF and -10.4 ps at SS, one corner a session. Not yet looked into further.
+  FF and -10.4 ps at SS, one corner a session. t16's sign-off meets hold at
+  every corner; whether 624bc13 answers the cause was not looked into.
 - The own clock goals (clk skew 113.0 ps against 60 ps at SS).
 - The repair at global route still loses setup after its own legalization
   and the whole second global route (r10: -99.9 to -126.1 ps; t16: -117.7
   to -103.8 ps).
 - Synthesis does not repeat its netlist (above).
 - DRT-1231 in the ECO's detailed route, once in r10, at an SE pin.
+
+``.ci/run`` passed with an empty HOME in a fresh clone of 624bc13.
 
 Synthesis does not repeat
 -------------------------

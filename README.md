@@ -31,8 +31,9 @@ against 60, latest clock pin 444.3 ps on aclk against 400, at SS). Release 1.0
 (run r08, below) stays the release database.
 
 **Best figures.** Run r10's -59.3 ps is the best setup figure of a clean
-checkout; trial t09b (the ECO stage on r08's routed database, signed off
-there, not a clean checkout) read -58.6 ps with hold missed by 5.4 ps at FF.
+checkout, and trial t16's -32.6 ps (below) the best of any database; trial
+t09b (the ECO stage on r08's routed database, signed off there, not a clean
+checkout) read -58.6 ps with hold missed by 5.4 ps at FF.
 Every attempt on setup is recorded: an RTL change in the coarse setup stage
 that placed at -83.1 ps and was taken back, and a comparison of synthesis
 settings (`runs/t06_setup_trials.rst`); placement against 80 ps of extra
@@ -44,8 +45,11 @@ buffers kept inside u_coarse's region, with broadcast nets on failing paths
 split on extracted parasitics (`runs/r10_region_members.rst`). The tree
 stage's fix that came after r10 (624bc13: clock buffers inside the region
 join it before the tree is measured) is in the flow, but no clean run has
-used it yet; its trial t16, on r10's placement and not a clean checkout,
-ended the finishing stage at -32.6 ps (same record).
+used it yet. Its trial t16, on r10's placement and signed off there (not a
+clean checkout), reads -32.6 ps of setup on 60 endpoints with hold met at
+every corner and every other item passing but the record item, which there
+compared its figures with r09's: the best figure of the project (same
+record).
 
 **RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
 changed `rtl/`. From here an RTL change needs a reason from a report, a review
