@@ -80,8 +80,13 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 # clk period in place of an input delay.
 set_max_delay -ignore_clock_latency 888.889 -from [get_ports rst_n]
 
-# aresetn likewise reaches only the first stage of u_arst_sync, and is bound to one aclk period.
+# aresetn likewise reaches the first stage of u_arst_sync, and is bound to one aclk period.
 set_max_delay -ignore_clock_latency 1777.778 -from [get_ports aresetn]
+
+# aresetn also gates s_axi_bvalid and s_axi_rvalid directly, because AXI wants both low in every cycle in which
+# aresetn is low, before the synchronized reset arrives. A fall of aresetn up to the first aclk edge must reach
+# the master within the output budget: one aclk period less the 900 ps output delay.
+set_max_delay -ignore_clock_latency 1777.778 -from [get_ports aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # The synchronizers resolve any arrival against the clock edge, so no hold relation exists at their first stage.
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -76,8 +76,11 @@ set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 # clk period in place of an input delay.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 
-# aresetn likewise reaches only the first stage of u_arst_sync, and is bound to one aclk period.
+# aresetn likewise reaches the first stage of u_arst_sync, and is bound to one aclk period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports aresetn]
+
+# aresetn also gates s_axi_bvalid and s_axi_rvalid directly, as in the functional mode, and gets the same bound.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # The synchronizers resolve any arrival against the clock edge, so no hold relation exists at their first stage.
 set_false_path -hold -from [get_ports {rst_n aresetn}]

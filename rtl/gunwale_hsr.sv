@@ -263,8 +263,8 @@ module gunwale_hsr
   logic [3:0]      kill_push;
   logic [3:0][7:0] kill_push_tag;
   logic [3:0][3:0] kill_push_lanes;
-  logic [6:0]      pending_valid;
-  logic [6:0][7:0] pending_tag;
+  logic            pending_valid;
+  logic [7:0]      pending_tag;
   logic            quad_dropped;
   logic            out_queue_busy;
 
@@ -324,6 +324,7 @@ module gunwale_hsr
     .rst               (rst),
     .aclk              (aclk),
     .arst              (arst),
+    .aresetn           (aresetn),
     .test_enable       (scan_en),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -6,6 +6,7 @@ module hsr_csr
   input  logic         rst,
   input  logic         aclk,
   input  logic         arst,
+  input  logic         aresetn,
   input  logic         test_enable,
 
   // AXI4-Lite slave on aclk
@@ -58,6 +59,7 @@ module hsr_csr
   // raised for one cycle after both AW and W are seen valid, so that both are accepted at one edge.
   logic       write_ready;
   logic       write_accept;
+  logic       write_response;
   logic [9:0] write_word;
 
   assign s_axi_awready = write_ready && !arst;
@@ -69,12 +71,16 @@ module hsr_csr
   always_ff @(posedge aclk) begin
     if (arst) begin
       write_ready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid;
-      s_axi_bvalid <= write_accept || (s_axi_bvalid && !s_axi_bready);
+      write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !write_response;
+      write_response <= write_accept || (write_response && !s_axi_bready);
     end
   end
+
+  // BVALID and RVALID must be low in every cycle in which aresetn is low, before the synchronized reset
+  // arrives, so the raw reset gates them as well.
+  assign s_axi_bvalid = write_response && !arst && aresetn;
 
   // CONFIGURATION REGISTERS
   logic [1:0]  control;
@@ -211,8 +217,9 @@ module hsr_csr
   logic [9:0]  read_word;
   logic [31:0] read_value;
   logic        read_clock;
+  logic        read_response;
 
-  assign s_axi_arready = !s_axi_rvalid && !arst;
+  assign s_axi_arready = !read_response && !arst;
   assign read_accept = s_axi_arvalid && s_axi_arready;
   assign read_word = s_axi_araddr[11:2];
   assign s_axi_rresp = 2'b00;
@@ -237,11 +244,13 @@ module hsr_csr
 
   always_ff @(posedge aclk) begin
     if (arst) begin
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      s_axi_rvalid <= read_accept || (s_axi_rvalid && !s_axi_rready);
+      read_response <= read_accept || (read_response && !s_axi_rready);
     end
   end
+
+  assign s_axi_rvalid = read_response && !arst && aresetn;
 
   hsr_clock_gate u_read_gate (
     .clk(aclk),

@@ -1,4 +1,4 @@
-// Kill FIFO and kill port for quads that have left the output queue.
+// Kill FIFO and kill port for quads that have been read out of the output queue.
 module hsr_kill (
   input  logic            clk,
   input  logic            rst,
@@ -9,9 +9,9 @@ module hsr_kill (
   input  logic [3:0][7:0] push_tag,
   input  logic [3:0][3:0] push_lanes,
 
-  // quads read out of the queue but not yet accepted on the quad port
-  input  logic [6:0]      pending_valid,
-  input  logic [6:0][7:0] pending_tag,
+  // quad in the output register, not yet accepted on the quad port
+  input  logic            pending_valid,
+  input  logic [7:0]      pending_tag,
 
   // kill port
   output logic            kill_valid,
@@ -58,20 +58,15 @@ module hsr_kill (
   logic [2:0]              count;
 
   // HEAD WAIT
-  // A kill may not overtake its own quad, so the head waits while that quad is still on its way out. Every
-  // entry is compared with the pending quads, and the read pointer only selects the result.
+  // A kill may not overtake its own quad, so the head waits while that quad is still on the quad port. Every
+  // entry is compared with the pending quad, and the read pointer only selects the result.
   logic [ENTRIES-1:0] entry_waiting;
   logic               head_waiting;
   logic               pop;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_waiting[e] = 1'b0;
-      for (int k = 0; k < 7; k++) begin
-        if (pending_valid[k] && pending_tag[k] == entry_tag[e]) begin
-          entry_waiting[e] = 1'b1;
-        end
-      end
+      entry_waiting[e] = pending_valid && pending_tag == entry_tag[e];
     end
   end
 
@@ -178,13 +173,18 @@ module hsr_kill (
   end
 
   // KILL PORT
+  // The port is held low from the edge at which the domain enters reset.
+  logic sending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      kill_valid <= 1'b0;
+      sending <= 1'b0;
     end else begin
-      kill_valid <= pop;
+      sending <= pop;
     end
   end
+
+  assign kill_valid = sending && !rst;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -194,6 +194,6 @@ module hsr_kill (
   end
 
   assign kill_sent = kill_valid;
-  assign busy = (|incoming_valid) || count != 3'd0 || kill_valid;
+  assign busy = (|incoming_valid) || count != 3'd0 || sending;
 
 endmodule

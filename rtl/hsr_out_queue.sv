@@ -13,12 +13,12 @@ module hsr_out_queue (
   input  logic [3:0][7:0] victim_tag,
   input  logic [3:0][3:0] victim_lanes,
 
-  // kills of quads already read out, to the kill unit
+  // kills of quads loaded into the output register, to the kill unit
   output logic [3:0]      kill_push,
   output logic [3:0][7:0] kill_push_tag,
   output logic [3:0][3:0] kill_push_lanes,
-  output logic [6:0]      pending_valid,
-  output logic [6:0][7:0] pending_tag,
+  output logic            pending_valid,
+  output logic [7:0]      pending_tag,
 
   // slot freed, and history invalidation of a dropped quad
   output logic            slot_release,
@@ -70,17 +70,25 @@ module hsr_out_queue (
   end
 
   // KILL LOCATION
-  // A victim at or after head is still in the queue and gets lane flags, any other goes to the kill unit. A victim is at
-  // most 63 tags before its killer, which has not entered the queue, so the offset from head is below 64 exactly when
-  // the victim is queued.
+  // A quad is read out when it is loaded into the output register. A victim at or after head is still in the
+  // SRAM and gets lane flags. One in the read-ahead stages (issue, read and prefetch) is killed where it stands,
+  // and only a victim older than every quad in those stages goes to the kill unit. A victim is at most 63 tags
+  // before its killer, and at most 70 tags wait between the oldest of them and the killer, so the offset from the
+  // oldest waiting tag is below 128 exactly when the victim has not been read out.
   logic [3:0][7:0] offset;
+  logic [3:0][7:0] waiting_offset;
   logic [3:0]      in_queue;
+  logic [3:0]      waiting;
+  logic [3:0]      at_load;
+  logic [7:0]      oldest_tag;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       offset[i] = victim_tag[i] - head;
       in_queue[i] = offset[i] < 8'd64;
-      kill_push[i] = victim_valid[i] && !in_queue[i];
+      waiting_offset[i] = victim_tag[i] - oldest_tag;
+      waiting[i] = !waiting_offset[i][7];
+      kill_push[i] = victim_valid[i] && (!waiting[i] || at_load[i]);
     end
   end
 
@@ -190,9 +198,21 @@ module hsr_out_queue (
     .gated_clk(read_clock)
   );
 
+  // Kills of the quad in the issue stage are taken along into the read stage.
+  logic [3:0] issue_stage_kills;
+
+  always_comb begin
+    issue_stage_kills = 4'h0;
+    for (int i = 0; i < 4; i++) begin
+      if (victim_valid[i] && victim_tag[i] == issue_tag) begin
+        issue_stage_kills = issue_stage_kills | victim_lanes[i];
+      end
+    end
+  end
+
   always_ff @(posedge read_clock) begin
     read_tag <= issue_tag;
-    read_flags <= issue_flags;
+    read_flags <= issue_flags | issue_stage_kills;
     read_entry <= read_data[39:0];
   end
 
@@ -202,7 +222,9 @@ module hsr_out_queue (
   logic [7:0]  kept_coverage;
   logic        keep;
   logic        push;
+  logic        read_drop;
   logic [39:0] kept_entry;
+  logic [3:0]  read_stage_kills;
 
   assign read_coverage = read_entry[23:16];
 
@@ -214,21 +236,58 @@ module hsr_out_queue (
 
   assign keep = read_coverage == 8'd0 || kept_coverage != 8'd0;
   assign push = read_valid && keep;
-  assign drop_valid = read_valid && !keep;
-  assign drop_tag = read_tag;
-  assign quad_dropped = drop_valid;
+  assign read_drop = read_valid && !keep;
   assign kept_entry = {read_entry[39:24], kept_coverage, read_entry[15:0]};
 
+  // Kills of the quad in the read stage go to its prefetch entry.
+  always_comb begin
+    read_stage_kills = 4'h0;
+    for (int i = 0; i < 4; i++) begin
+      if (victim_valid[i] && victim_tag[i] == read_tag) begin
+        read_stage_kills = read_stage_kills | victim_lanes[i];
+      end
+    end
+  end
+
   // PREFETCH BUFFER
+  // Each entry keeps the lanes killed since its quad left the read stage. An entry whose quad has lost every lane
+  // is dead and is dropped at the head. When the output register loads, the entry after a dead head is taken in
+  // the same cycle, so a single dead quad costs the port no cycle.
   logic [PREFETCH-1:0][39:0] prefetch_data;
+  logic [PREFETCH-1:0][7:0]  prefetch_tag;
+  logic [PREFETCH-1:0][7:0]  prefetch_coverage;
+  logic [PREFETCH-1:0]       prefetch_dead;
   logic [PREFETCH-1:0]       prefetch_clock;
   logic [1:0]                prefetch_write;
   logic [1:0]                prefetch_read;
+  logic [1:0]                prefetch_next;
+  logic                      head_live;
+  logic                      head_dead;
+  logic                      next_live;
+  logic                      head_drop;
+  logic                      take_head;
+  logic                      take_next;
+  logic [2:0]                pop_count;
+  logic [1:0]                load_entry;
   logic                      load;
-  logic                      pop;
+  logic                      loaded;
 
-  assign load = quad_ready || !quad_valid;
-  assign pop = load && prefetch_count != 3'd0;
+  assign prefetch_next = prefetch_read + 2'd1;
+  assign head_live = prefetch_count != 3'd0 && !prefetch_dead[prefetch_read];
+  assign head_dead = prefetch_count != 3'd0 && prefetch_dead[prefetch_read];
+  assign next_live = prefetch_count > 3'd1 && !prefetch_dead[prefetch_next];
+
+  // One drop a cycle, and a drop at the read stage goes first.
+  assign head_drop = head_dead && !read_drop;
+  assign load = quad_ready || !loaded;
+  assign take_head = load && head_live;
+  assign take_next = load && head_drop && next_live;
+  assign pop_count = 3'(take_head || head_drop) + 3'(take_next);
+  assign load_entry = take_next ? prefetch_next : prefetch_read;
+
+  assign drop_valid = read_drop || head_drop;
+  assign drop_tag = read_drop ? read_tag : prefetch_tag[prefetch_read];
+  assign quad_dropped = drop_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -237,12 +296,12 @@ module hsr_out_queue (
       prefetch_count <= 3'd0;
     end else begin
       prefetch_write <= prefetch_write + 2'(push);
-      prefetch_read <= prefetch_read + 2'(pop);
-      prefetch_count <= prefetch_count + 3'(push) - 3'(pop);
+      prefetch_read <= prefetch_read + pop_count[1:0];
+      prefetch_count <= prefetch_count + 3'(push) - pop_count;
     end
   end
 
-  // One flag per entry, so that the kill unit sees which entries hold quads straight from flops.
+  // One flag per entry, so that the oldest waiting tag comes straight from flops.
   logic [PREFETCH-1:0] prefetch_full;
 
   always_ff @(posedge clk) begin
@@ -251,7 +310,7 @@ module hsr_out_queue (
         prefetch_full[e] <= 1'b0;
       end else if (push && prefetch_write == 2'(e)) begin
         prefetch_full[e] <= 1'b1;
-      end else if (pop && prefetch_read == 2'(e)) begin
+      end else if ((take_head || head_drop) && prefetch_read == 2'(e) || take_next && prefetch_next == 2'(e)) begin
         prefetch_full[e] <= 1'b0;
       end
     end
@@ -266,44 +325,87 @@ module hsr_out_queue (
     );
 
     logic [39:0] entry;
+    logic [3:0]  entry_kills;
+    logic [3:0]  flags;
+    logic [7:0]  live_coverage;
 
     always_ff @(posedge prefetch_clock[e]) begin
       entry <= kept_entry;
     end
 
+    always_comb begin
+      entry_kills = 4'h0;
+      for (int i = 0; i < 4; i++) begin
+        if (victim_valid[i] && victim_tag[i] == entry[7:0]) begin
+          entry_kills = entry_kills | victim_lanes[i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push && prefetch_write == 2'(e)) begin
+        flags <= read_stage_kills;
+      end else begin
+        flags <= flags | entry_kills;
+      end
+    end
+
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        live_coverage[2*p +: 2] = entry[16+2*p +: 2] & ~{2{flags[p]}};
+      end
+    end
+
     assign prefetch_data[e] = entry;
+    assign prefetch_tag[e] = entry[7:0];
+    assign prefetch_coverage[e] = live_coverage;
+    assign prefetch_dead[e] = entry[23:16] != 8'd0 && live_coverage == 8'd0;
+  end
+
+  // Oldest quad that waits in the read-ahead stages, or the next one to leave the SRAM.
+  always_comb begin
+    if (prefetch_count != 3'd0) begin
+      oldest_tag = prefetch_tag[prefetch_read];
+    end else if (read_valid) begin
+      oldest_tag = read_tag;
+    end else if (issue_valid) begin
+      oldest_tag = issue_tag;
+    end else begin
+      oldest_tag = head;
+    end
+  end
+
+  // A kill that meets its victim at the load goes to the kill unit, since the flags of the entry go no further.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      at_load[i] = take_head && victim_tag[i] == prefetch_tag[prefetch_read] ||
+                   take_next && victim_tag[i] == prefetch_tag[prefetch_next];
+    end
   end
 
   // OUTPUT REGISTER
   // quad_ready is the load enable itself, so a quad can leave every cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      quad_valid <= 1'b0;
+      loaded <= 1'b0;
     end else if (load) begin
-      quad_valid <= prefetch_count != 3'd0;
+      loaded <= take_head || take_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      quad_data <= prefetch_data[prefetch_read];
+    if (take_head || take_next) begin
+      quad_data <= {prefetch_data[load_entry][39:24], prefetch_coverage[load_entry], prefetch_data[load_entry][15:0]};
     end
   end
 
-  // QUADS READ OUT BUT NOT YET ACCEPTED
-  always_comb begin
-    pending_valid[0] = issue_valid;
-    pending_tag[0] = issue_tag;
-    pending_valid[1] = read_valid;
-    pending_tag[1] = read_tag;
-    for (int e = 0; e < PREFETCH; e++) begin
-      pending_valid[2+e] = prefetch_full[e];
-      pending_tag[2+e] = 8'(prefetch_data[e]);
-    end
-    pending_valid[6] = quad_valid;
-    pending_tag[6] = quad_data[7:0];
-  end
+  // The port is held low from the edge at which the domain enters reset.
+  assign quad_valid = loaded && !rst;
 
-  assign busy = occupancy != 8'd0 || issue_valid || read_valid || prefetch_count != 3'd0 || quad_valid;
+  // QUAD READ OUT BUT NOT YET ACCEPTED
+  assign pending_valid = loaded;
+  assign pending_tag = quad_data[7:0];
+
+  assign busy = occupancy != 8'd0 || issue_valid || read_valid || prefetch_count != 3'd0 || loaded;
 
 endmodule

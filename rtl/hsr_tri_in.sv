@@ -31,8 +31,9 @@ module hsr_tri_in
   logic         store;
   logic         in_tile;
 
-  assign tri_ready = ready;
-  assign accept = tri_valid && ready;
+  // The port is held low from the edge at which the domain enters reset.
+  assign tri_ready = ready && !rst;
+  assign accept = tri_valid && tri_ready;
   assign store = accept && tri_cmd != CMD_NONE;
   assign in_tile = tri_cmd == CMD_TILE_START;
 
