@@ -201,9 +201,16 @@ The 4 cycles are one edge of margin for the first sample, two edges through the
 synchronizer and one edge of synchronous reset. No pipeline has to drain, so
 the length does not grow with the pipeline depth. A domain is in reset from the
 second edge of its clock that samples its reset low to the second edge that
-samples it high, and no port of that domain accepts a transfer in between. A
-transfer presented during the reset waits for its ready, which can rise in the
-first cycle after the reset ends.
+samples it high, and no port of that domain accepts a transfer in between.
+``tri_ready``, ``quad_valid`` and ``kill_valid`` are low from the second ``clk``
+edge that samples ``rst_n`` low. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+in every cycle in which ``aresetn`` is low, and the AXI readies from the second
+``aclk`` edge that samples it low. A transfer presented during the reset waits
+for its ready. ``tri_ready`` rises at the third ``clk`` edge that samples
+``rst_n`` high, so the first triangle transfer is at the fourth.
+``s_axi_arready`` is high from the second ``aclk`` edge that samples
+``aresetn`` high, so a read address is accepted from the third edge, and AW
+and W from the fourth.
 
 A reset of one domain alone is allowed, but it has effects outside the block:
 
@@ -211,14 +218,16 @@ A reset of one domain alone is allowed, but it has effects outside the block:
   the tile becomes as after a tile start with the registers' current values.
   The registers and the AXI port are not touched. Tags restart at 0, and no
   quad, marker or kill comes for the interrupted work, including a triangle
-  accepted between the fall of ``rst_n`` and the first edge of the reset.
+  accepted at the first or second edge that samples ``rst_n`` low.
   Shader launch must be reset with the block, or must drop the quads of the
   interrupted tile.
 * ``aresetn`` alone returns CONTROL, CLEAR_DEPTH and CLEAR_STENCIL to their
   reset values and drops any AXI response not yet given, so the AXI master
   must be reset with it. The ``clk`` domain goes on with the copy that its
-  tile start took, and the counters keep their values. A tile start accepted
-  once the reset has acted copies the reset values.
+  tile start took, and the counters keep their values. The registers take
+  their reset values at the third ``aclk`` edge that samples ``aresetn`` low.
+  A tile start accepted at or before that edge copies the old values, and one
+  accepted later copies the reset values.
 * When both rise together, the ``clk`` domain leaves reset before the ``aclk``
   domain, and its copy holds the registers' reset values. When both fall at
   one edge and each is held for its own minimum only, the ``clk`` domain

@@ -265,13 +265,13 @@ Register port
 The port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data,
 without PROT. It follows the AXI4-Lite handshake rules, and in addition:
 
-* ``s_axi_awready`` and ``s_axi_wready`` are always equal, so AW and W transfer
-  together at one edge. They are accepted when both valids are high and no
-  write response is pending. The readies do not depend on the valids of the
-  same cycle, so they may rise a cycle after the valids.
+* ``s_axi_awready`` and ``s_axi_wready`` are always equal. They rise for one
+  cycle only after ``s_axi_awvalid`` and ``s_axi_wvalid`` have both been high
+  with no write response pending, so AW and W always transfer together at one
+  edge, a cycle or more after both valids rise.
 * ``s_axi_bvalid`` rises at the edge that accepts the write and stays high
   until ``s_axi_bready``. One write is outstanding at a time.
-* AR is accepted when no read response is pending. ``s_axi_rvalid`` and
+* ``s_axi_arready`` is high whenever no read response is pending. ``s_axi_rvalid`` and
   ``s_axi_rdata`` are registered at the accepting edge and stay until
   ``s_axi_rready``. One read is outstanding at a time.
 * Every response is OKAY (0). ``s_axi_wstrb`` bit i writes byte i.
@@ -311,7 +311,8 @@ without PROT. It follows the AXI4-Lite handshake rules, and in addition:
      - STATUS
      - RO
      - 0x0
-     - bit 0 busy (work anywhere between the triangle port and the quad port)
+     - bit 0 busy (work anywhere between the triangle port and the quad port,
+       a quad or marker waiting on the quad port included)
    * - 0x014
      - COUNTER_CLEAR
      - WO
@@ -361,7 +362,8 @@ without PROT. It follows the AXI4-Lite handshake rules, and in addition:
      - HAZARD_CYCLES
      - RO
      - 0
-     - cycles a quad waited at the test input for a same-pixel hazard
+     - cycles a quad waited at the test input for a same-pixel hazard, also
+       when a full queue holds it as well
 
 The counters count in the ``clk`` domain and wrap at 2^32. Every counter adds
 its event one cycle after the event reaches the register interface, as the
@@ -400,7 +402,8 @@ and the others at the first.
      - a killer's victims reach the kill FIFO
      - first ``clk`` edge after
    * - HAZARD_CYCLES
-     - a quad is held at the test input by the same-pixel rule
+     - a quad is held at the test input by the same-pixel rule, also when a
+       full queue holds it as well
      - first ``clk`` edge after
 
 A read returns the value that the counter holds just before the ``aclk`` edge
@@ -439,7 +442,9 @@ resource, or states that their order is free and what stays fixed.
        input takes a quad only when the queue has room for it and for the
        quads ahead of it, so the earlier occupant has always left.
    * - kill against a victim in the queue
-     - The victim loses the killed pixels when it is read out. A quad with no
+     - A quad is read out when it is loaded into the output register, so a
+       victim in the read-ahead stages behind that register is still in the
+       queue. The victim loses the killed pixels when it is read out. A quad with no
        pixel left is dropped, counted in QUADS_DROPPED, and its tag is skipped
        on the quad port.
    * - kill against a victim waiting on the quad port
@@ -524,20 +529,23 @@ samples it high. A pulse of the minimum length has acted before it ends.
    * - case
      - outcome
    * - ``rst_n`` alone
-     - ``tri_ready`` is low while the ``clk`` domain is in reset, and
-       ``quad_valid`` and ``kill_valid`` are low from the reset's first edge
-       until it ends. Work in flight is lost, including a transfer accepted
-       between the fall of ``rst_n`` and that first edge, and no quad or kill
-       appears for it. The counters are cleared. Afterwards the first tag is 0,
-       the tile is as after a tile start with the registers' values at the
-       last edge of the reset, and the registers keep their values. The AXI
-       port works throughout.
+     - ``tri_ready``, ``quad_valid`` and ``kill_valid`` are low from the
+       second ``clk`` edge that samples ``rst_n`` low until the reset ends.
+       Work in flight is lost, including a triangle accepted at the first or
+       second edge that samples ``rst_n`` low, and no quad or kill appears for
+       it. The counters are cleared. Afterwards the first tag is 0, and the
+       tile is as after a tile start with a copy of the registers as they stand
+       before the second ``clk`` edge that samples ``rst_n`` high. The
+       registers keep their values. The AXI port works throughout.
    * - ``aresetn`` alone
-     - While the ``aclk`` domain is in reset, the AXI readies and
-       ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and a response not yet
-       transferred is not given. The registers return to their reset values.
-       The ``clk`` domain goes on with its tile's copy and its counters, and a
-       tile start accepted once the reset has acted copies the reset values.
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in every cycle in which
+       ``aresetn`` is low and while the ``aclk`` domain is in reset, and the
+       AXI readies are low while the domain is in reset. A response not yet
+       transferred is not given. The registers take their reset values at the
+       third ``aclk`` edge that samples ``aresetn`` low. The ``clk`` domain
+       goes on with its tile's copy and its counters. A tile start accepted at
+       or before that third edge copies the old values, and one accepted later
+       copies the reset values.
    * - both together
      - As both rows above. When both rise together, the ``clk`` domain leaves
        reset before the ``aclk`` domain, and its copy holds the registers'
@@ -551,10 +559,13 @@ samples it high. A pulse of the minimum length has acted before it ends.
        copies the reset values, because the ``aclk`` domain's reset has acted
        by then.
    * - access in the first cycle after a reset
-     - A transfer presented while its domain is in reset waits for its ready,
-       which can rise in the first cycle after the reset ends. The transfer is
-       then accepted normally. A triangle before any tile start is rasterized
-       against the state as after a tile start.
+     - A transfer presented while its domain is in reset waits for its ready.
+       ``tri_ready`` rises at the third ``clk`` edge that samples ``rst_n``
+       high, so the first triangle transfer is at the fourth. ``s_axi_arready``
+       is high from the second ``aclk`` edge that samples ``aresetn`` high, so
+       a read address is accepted from the third edge, and AW and W from the
+       fourth. The transfer is then accepted normally. A triangle before any
+       tile start is rasterized against the state as after a tile start.
 
 The configuration registers, COUNTER_CLEAR and the counter reads carry values
 between the two clocks. A reset in any cycle of such a transfer has the outcome
@@ -566,8 +577,10 @@ below.
    * - case
      - outcome
    * - ``rst_n`` during a register write
-     - A write accepted before ``rst_n`` rises is in the copy that the reset
-       reloads.
+     - The copy that the reset reloads holds the registers as they stand
+       before the second ``clk`` edge that samples ``rst_n`` high. A write
+       accepted at an earlier ``aclk`` edge is in it, and one accepted at that
+       edge or later is not.
    * - ``aresetn`` during a register write
      - The register holds its reset value afterwards, whether or not the write
        was accepted.

@@ -327,8 +327,10 @@ One killer can name up to four victims. Those that were read out enter the kill
 FIFO in one cycle in the order of their lowest pixel, as many as fit, and the
 rest are dropped and counted.
 
-A victim still in the queue loses its killed lanes when it is read out, and a
-quad with no lane left is dropped and its history slot made invalid. A victim
+A quad is read out when it is loaded into the output register, so the queue
+includes the read-ahead stages between the SRAM and that register. A victim
+still in the queue loses its killed lanes when it is read out, and a quad with
+no lane left is dropped and its history slot made invalid. A victim
 that was read out goes to the 4-entry kill FIFO. A kill whose quad is still
 waiting on the quad port stays at the FIFO's head until that quad is accepted.
 A kill that finds the FIFO full is dropped and counted.
@@ -383,9 +385,11 @@ pending, and the data follows one cycle later. Every response is OKAY. Writes to
 read-only or unmapped addresses are ignored, and unmapped reads return 0.
 Address bits 1:0 are ignored, bits that the table does not list read as 0, and
 WSTRB selects the bytes written. A write takes effect at the edge that accepts
-it, and a read accepted at the same edge returns the old value. Whether the
-ready signals wait for the valid signals is free, so a master must not depend on
-either order.
+it, and a read accepted at the same edge returns the old value.
+``s_axi_awready`` and ``s_axi_wready`` rise for one cycle only after
+``s_axi_awvalid`` and ``s_axi_wvalid`` have both been high, so AW and W always
+transfer together, and ``s_axi_arready`` is high whenever no read response is
+pending.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -419,7 +423,8 @@ either order.
      - STATUS
      - RO
      - 0x0
-     - bit 0 busy (work anywhere between the triangle port and the quad port)
+     - bit 0 busy (work anywhere between the triangle port and the quad port,
+       a quad or marker waiting on the quad port included)
    * - 0x014
      - COUNTER_CLEAR
      - WO
@@ -470,7 +475,8 @@ either order.
      - HAZARD_CYCLES
      - RO
      - 0
-     - cycles a quad was held at the test input by the same-pixel rule
+     - cycles a quad was held at the test input by the same-pixel rule, also
+       when a full queue holds it as well
 
 Counters count in the ``clk`` domain one cycle after the event that reaches the
 counter block (gunwale-hsr interface gives the edge for each counter), wrap at 2^32,
@@ -517,9 +523,11 @@ synchronously. Each must be held low for at least 4 cycles of its own clock.
   AXI transfer. Work in the ``clk`` domain goes on with the copy that its tile
   start took.
 
-No port accepts a transfer while its domain is in reset: ``tri_ready`` is low
-while ``clk`` is in reset, and the AXI ready signals are low while ``aclk`` is
-in reset.
+No port accepts or offers a transfer while its domain is in reset.
+``tri_ready``, ``quad_valid`` and ``kill_valid`` are low while ``clk`` is in
+reset, and the AXI ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+while ``aclk`` is in reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are also low
+in every cycle in which ``aresetn`` is low.
 
 Reset length
 ~~~~~~~~~~~~
