@@ -358,11 +358,54 @@ The sustained workload is the testbench run ``workload``, whose case the
 reference model writes. It holds several tiles, each a tile start, the
 triangles of an ordinary scene binned to that tile, and a tile end. The
 triangles are of mixed size and depth order with overdraw, so HiZ culls, kills
-and hazard waits all occur. The testbench presents each triangle-port transfer
-as soon as the previous one is accepted, holds ``quad_ready`` high, and leaves
-CONTROL at its reset value (HiZ cull and kills enabled). The counters start
-from zero, and the only register access in the measured interval is the STATUS
-poll that ends it.
+and hazard waits all occur.
+
+The case has 16 tiles and 774 triangles, all opaque with a LESS depth test and
+depth write, drawn from a fixed seed. Each tile holds these objects in random
+order, so that a near occluder comes before the background as often as after
+it:
+
+* a far background, two triangles of a quad whose corners lie 2 to 12 pixels
+  outside the tile, with a depth of 0xD00000 to 0xFC0000 at each corner;
+* one to three near occluders, rectangles or rectangles with a corner cut, 10
+  to 28 pixels on a side, at 0x080000 to 0x400000 with slopes of up to 0x100 a
+  pixel;
+* one or two meshes 12 to 32 pixels on a side, of 4- to 12-pixel cells with
+  two triangles each, drawn row by row, at a base depth of 0x200000 to
+  0xE00000 with a tilt of up to 0x4000 a pixel and a bump of up to 0x40000 at
+  each vertex;
+* 6 to 16 small triangles, 1 to 4 pixels across, at 0x100000 to 0xF00000.
+
+The tiles see about 2.5 tested and 2.0 passed quads for each quad position.
+The case generator prints the model's counts, for 32 entries with ``make
+model`` and for 64 with ``--hiz-entries 64 --out DIR``:
+
+.. list-table:: Model counts of the workload case
+   :header-rows: 1
+
+   * - count
+     - 32 entries
+     - 64 entries
+   * - BLOCKS_CULLED
+     - 611
+     - 893
+   * - QUADS_TESTED
+     - 10,240
+     - 9,512
+   * - QUADS_PASSED
+     - 8,169
+     - 8,169
+   * - kills
+     - 108
+     - 108
+   * - HAZARD_CYCLES, upper bound
+     - 223
+     - 248
+
+The testbench presents each triangle-port transfer as soon as the previous one
+is accepted, holds ``quad_ready`` high, and leaves CONTROL at its reset value
+(HiZ cull and kills enabled). The counters start from zero, and the only
+register access in the measured interval is the STATUS poll that ends it.
 
 The run prints ``FIGURE quad_rate_permille N`` with
 

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hsr_model import (  # noqa: E402
-    ALWAYS, CMD_NONE, CMD_TILE_END, CMD_TILE_START, CMD_TRIANGLE, COUNTERS, DECR, DECR_WRAP, EQUAL,
+    ALWAYS, CMD_NONE, CMD_TILE_END, CMD_TILE_START, CMD_TRIANGLE, COUNTERS, DECR, DECR_WRAP, DEPTH_MAX, EQUAL,
     GEQUAL, GREATER, INCR, INCR_WRAP, INVERT, KEEP, LEQUAL, LESS, NEVER, NOTEQUAL, REG_CLEAR_DEPTH,
     REG_CLEAR_STENCIL, REG_CONTROL, REG_COUNTER_CLEAR, REG_HAZARD_CYCLES, REG_ID, REG_QUADS_TESTED, REG_STATUS,
     REG_TILES, REG_TRIANGLES, REPLACE, ZERO,
@@ -331,7 +331,9 @@ class Case:
         markers = sum(1 for word in self.model.output.quads if (word >> 40) & 1)
         kills = sum(1 for word in self.model.output.kills if not (word >> 31) & 1)
         segments = 1 + sum(1 for word in self.model.output.quads if (word >> 47) & 1)
-        return (self.name, len(self.stim), quads - markers, markers, kills, segments)
+        counters = self.model.counters
+        return (self.name, len(self.stim), quads - markers, markers, kills, segments, counters["quads_tested"],
+                counters["blocks_culled"], self.model.hazard_bound)
 
 
 def write_hex(path, words, digits):
@@ -371,7 +373,7 @@ def random_vertices(rng, box):
             return vertices
 
 
-def workload_triangle(rng, depth, **state):
+def layer_triangle(rng, depth, **state):
     box = random_box(rng, 12, 32)
     descriptor = opaque_shape(rng, box, depth_func=LESS, depth_test=1, depth_write=1, opaque=1, **state)
     slope = 0x4000
@@ -417,16 +419,101 @@ def random_triangle(rng, state):
                      rng.randint(-slope, slope))
 
 
+# SCENE
+def plane_through(descriptor, vertices, depths):
+    """The depth plane through three vertices (1/16 pixel) that carry 24-bit depths."""
+    (x0, y0), (x1, y1), (x2, y2) = [(x / 16, y / 16) for x, y in vertices]
+    d0, d1, d2 = depths
+    area = (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
+    slope_x = ((d1 - d0) * (y2 - y0) - (d2 - d0) * (y1 - y0)) / area
+    slope_y = ((x1 - x0) * (d2 - d0) - (x2 - x0) * (d1 - d0)) / area
+    set_plane(descriptor, 0, round(256 * slope_x), round(256 * slope_y))
+    x = descriptor.xr + (1 - descriptor.sr) / 2
+    y = descriptor.yr + (1 - descriptor.sr) / 2
+    depth = d0 + slope_x * (x - x0) + slope_y * (y - y0)
+    descriptor.z0 = round(256 * min(max(depth, 0), DEPTH_MAX))
+    return descriptor
+
+
+def scene_triangle(vertices, depths):
+    """An opaque LESS triangle binned to the tile, or None if its box misses the tile."""
+    xs = [x for x, _ in vertices]
+    ys = [y for _, y in vertices]
+    box = (max(min(xs) // 16, 0), min(max(xs) // 16, 31), max(min(ys) // 16, 0), min(max(ys) // 16, 31))
+    if box[0] > box[1] or box[2] > box[3]:
+        return None
+    return plane_through(triangle(vertices, box), vertices, depths)
+
+
+def background(rng):
+    """Two far triangles of a quad whose corners lie 2 to 12 pixels outside the tile."""
+    outside = [(-12, -2), (34, 44)]
+    corners = [(16 * rng.randint(*outside[i in (1, 2)]), 16 * rng.randint(*outside[i in (2, 3)]))
+               for i in range(4)]
+    depths = [rng.randint(0xD00000, 0xFC0000) for _ in range(4)]
+    halves = ((0, 1, 2), (0, 2, 3)) if rng.random() < 0.5 else ((0, 1, 3), (1, 2, 3))
+    return [scene_triangle([corners[i] for i in half], [depths[i] for i in half]) for half in halves]
+
+
+def occluder(rng):
+    slope = 0x10000
+    shape = opaque_shape(rng, random_box(rng, 10, 28))
+    return [set_plane(shape, z24(rng.randint(0x080000, 0x400000)), rng.randint(-slope, slope),
+                      rng.randint(-slope, slope))]
+
+
+def mesh(rng):
+    """A tilted, bumpy grid of 4- to 12-pixel cells, two triangles a cell, drawn row by row."""
+    width, height = rng.randint(12, 32), rng.randint(12, 32)
+    left, top = rng.randint(-8, 40 - width), rng.randint(-8, 40 - height)
+    cell_width, cell_height = rng.randint(4, 12), rng.randint(4, 12)
+    columns, rows = -(-width // cell_width), -(-height // cell_height)
+    jitter = 4 * min(cell_width, cell_height)
+    base = rng.randint(0x200000, 0xE00000)
+    tilt_x, tilt_y = rng.randint(-0x4000, 0x4000), rng.randint(-0x4000, 0x4000)
+    grid = {}
+    for j in range(rows + 1):
+        for i in range(columns + 1):
+            x = 16 * (left + i * cell_width) + rng.randint(-jitter, jitter)
+            y = 16 * (top + j * cell_height) + rng.randint(-jitter, jitter)
+            depth = base + tilt_x * (x // 16 - left) + tilt_y * (y // 16 - top) + rng.randint(-0x40000, 0x40000)
+            grid[i, j] = ((x, y), depth)
+    triangles = []
+    for j in range(rows):
+        for i in range(columns):
+            a, b, c, d = grid[i, j], grid[i + 1, j], grid[i + 1, j + 1], grid[i, j + 1]
+            for corners in (((a, b, c), (a, c, d)) if (i + j) % 2 else ((a, b, d), (b, c, d))):
+                triangles.append(scene_triangle([p for p, _ in corners], [z for _, z in corners]))
+    return [t for t in triangles if t is not None]
+
+
+def small_triangle(rng):
+    extent = rng.randint(1, 4)
+    x0, y0 = rng.randint(0, 32 - extent), rng.randint(0, 32 - extent)
+    while True:
+        vertices = [(rng.randint(16 * x0, 16 * (x0 + extent)), rng.randint(16 * y0, 16 * (y0 + extent)))
+                    for _ in range(3)]
+        (xa, ya), (xb, yb), (xc, yc) = vertices
+        if abs((xb - xa) * (yc - ya) - (xc - xa) * (yb - ya)) >= 64:
+            break
+    depth = rng.randint(0x100000, 0xF00000)
+    return [scene_triangle(vertices, [depth + rng.randint(-0x1000, 0x1000) for _ in range(3)])]
+
+
 # CASES
 def case_workload(case):
     rng = case.rng
     case.ready(255)
-    for tile in range(8):
+    for _ in range(16):
         case.tile_start()
-        depth = 0xF00000 - 0x10000 * tile
-        for _ in range(12):
-            depth -= rng.randint(0x8000, 0x20000)
-            case.tri(workload_triangle(rng, depth))
+        objects = [background(rng)]
+        objects += [occluder(rng) for _ in range(rng.randint(1, 3))]
+        objects += [mesh(rng) for _ in range(rng.randint(1, 2))]
+        objects += [small_triangle(rng) for _ in range(rng.randint(6, 16))]
+        rng.shuffle(objects)
+        for triangles in objects:
+            for descriptor in triangles:
+                case.tri(descriptor)
         case.tile_end()
     case.wait_idle()
 
@@ -1052,7 +1139,7 @@ def traffic(case, count, depth_start=0xE00000):
     depth = depth_start
     for _ in range(count):
         depth -= rng.randint(0x4000, 0x20000)
-        case.tri(workload_triangle(rng, depth), gap=rng.choice((0, 0, 0, 1, 3)))
+        case.tri(layer_triangle(rng, depth), gap=rng.choice((0, 0, 0, 1, 3)))
 
 
 def case_stalls(case):
@@ -1460,9 +1547,12 @@ def main():
         case = Case(name, seed, arguments.hiz_entries)
         build(case)
         rows.append(case.finish(arguments.out))
-    print(f"{'case':<12} {'events':>7} {'quads':>7} {'markers':>8} {'kills':>6} {'segments':>9}")
+    # The last three columns are counters as the case leaves them, HAZARD_CYCLES as its upper bound.
+    print(f"{'case':<12} {'events':>7} {'quads':>7} {'markers':>8} {'kills':>6} {'segments':>9} {'tested':>7}"
+          f" {'culled':>7} {'hazard':>7}")
     for row in rows:
-        print(f"{row[0]:<12} {row[1]:>7} {row[2]:>7} {row[3]:>8} {row[4]:>6} {row[5]:>9}")
+        print(f"{row[0]:<12} {row[1]:>7} {row[2]:>7} {row[3]:>8} {row[4]:>6} {row[5]:>9} {row[6]:>7} {row[7]:>7}"
+              f" {row[8]:>7}")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,9 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import CASES, Case, corner_edges, corner_sliver, rectangle, set_edges, set_plane, z24  # noqa: E402
+from gen_cases import (  # noqa: E402
+    CASES, Case, case_workload, corner_edges, corner_sliver, rectangle, set_edges, set_plane, z24,
+)
 from hsr_model import (  # noqa: E402
     CMD_TILE_START, CMD_TRIANGLE, GREATER, REG_CLEAR_DEPTH, Descriptor, Model, round_depth,
 )
@@ -192,6 +194,20 @@ def test_kill_bounds():
     assert model.counter_bounds(0x03C) == (0, 33)
     assert model.counter_bounds(0x034) == (0, 32)
     assert model.counter_bounds(0x02C) is None
+
+
+# SUSTAINED WORKLOAD
+@pytest.mark.parametrize("entries,culled,tested,hazard", [(32, 611, 10240, 223), (64, 893, 9512, 248)])
+def test_workload_culls_kills_and_waits(entries, culled, tested, hazard):
+    seed = {name: seed for name, _, seed in CASES}["workload"]
+    case = Case("workload", seed, entries)
+    case_workload(case)
+    model = case.model
+    assert model.counters["blocks_culled"] == culled
+    assert model.counters["quads_tested"] == tested
+    assert model.counters["quads_passed"] == 8169
+    assert model.kills_made == 108
+    assert model.hazard_bound == hazard
 
 
 # HIZ IS INVISIBLE AT THE PORTS
