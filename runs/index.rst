@@ -416,3 +416,13 @@ decap and taps, plus macros.
      - 14,129 + 2,762 (54.3%, own check; 54.7% by the finishing stage's
        report)
      - :doc:`r12_useful_skew`
+   * - b01
+     - 2d26422
+     - bench, workload run rewritten as an ordinary scene; 920 permille
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`b01_workload_scene`
