@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hsr_model import (  # noqa: E402
     ALWAYS, CMD_NONE, CMD_TILE_END, CMD_TILE_START, CMD_TRIANGLE, COUNTERS, DECR, DECR_WRAP, EQUAL,
     GEQUAL, GREATER, INCR, INCR_WRAP, INVERT, KEEP, LEQUAL, LESS, NEVER, NOTEQUAL, REG_CLEAR_DEPTH,
-    REG_CLEAR_STENCIL, REG_CONTROL, REG_COUNTER_CLEAR, REG_HAZARD_CYCLES, REG_ID, REG_QUADS_TESTED, REG_STATUS,
-    REG_TILES, REG_TRIANGLES, REPLACE, ZERO,
+    REG_CLEAR_STENCIL, REG_CONTROL, REG_COUNTER_CLEAR, REG_HAZARD_CYCLES, REG_ID, REG_KILLS_DROPPED, REG_KILLS_SENT,
+    REG_QUADS_DROPPED, REG_QUADS_TESTED, REG_STATUS, REG_TILES, REG_TRIANGLES, REPLACE, ZERO,
     Descriptor, Model, to_unsigned,
 )
 
@@ -40,6 +40,19 @@ PARTNER_READ = 0
 PARTNER_TRANSFER = 1
 PARTNER_STREAM = 2
 OFFSET_TOGETHER = -128
+
+# OUTPUTS HIGH AT A RESET'S FALL
+TRIGGER_TRI_READY = 1
+TRIGGER_QUAD_VALID = 2
+TRIGGER_KILL_VALID = 4
+TRIGGER_RESPONSES = 8     # s_axi_bvalid and s_axi_rvalid
+
+# KILL OUTCOMES FIXED BY THE CASE
+# The model has no timing, so where the specification fixes a kill's outcome from timing that the case sets up,
+# the case states it in bits 29:28 of the kill word.
+PIN_BLOCK = 1             # applied before the victim leaves the block, no kill-port transfer
+PIN_PORT = 2              # sent on the kill port, the victim transferred whole
+PIN_SHIFT = 28
 
 RESET_CYCLES = 4
 HAZARD_CHAIN = 21900
@@ -165,6 +178,15 @@ class Case:
         self.transfer(CMD_TRIANGLE, descriptor.encode(), gap)
         return descriptor
 
+    def tri_pinned(self, descriptor, pin, gap=0):
+        """A triangle whose kills must have the outcome pin."""
+        first = len(self.model.output.kills)
+        self.tri(descriptor, gap)
+        assert len(self.model.output.kills) > first
+        for index in range(first, len(self.model.output.kills)):
+            self.model.output.kills[index] |= pin << PIN_SHIFT
+        return descriptor
+
     def garbage(self):
         return self.rng.getrandbits(400)
 
@@ -192,6 +214,10 @@ class Case:
             mask = timing_mask
         self._event(EVENT_READ, gap, (mask << 96) | ((value & mask) << 32) | address)
         return value
+
+    def read_exact(self, address, value, gap=0):
+        """A read of a value that the case gives, where the model gives only a range."""
+        self._event(EVENT_READ, gap, (FULL_MASK << 96) | (value << 32) | address)
 
     def read_range(self, address, least, greatest, gap=0):
         assert 0 <= least <= greatest < 1 << 32
@@ -288,19 +314,28 @@ class Case:
         return limit
 
     # resets
-    def clk_reset(self, delay, length=RESET_CYCLES):
-        self._event(EVENT_CLK_RESET, 0, (delay << 16) | length)
+    # A trigger holds the fall back to the first falling clk edge at which every output it names is high. With
+    # present, the bench presents the next event, a transfer, from the second falling clk edge of the pulse, so that
+    # the third edge that samples rst_n low is the first to see it.
+    @staticmethod
+    def _reset_word(delay, length, clk_length=0, phase=0, trigger=0, present=False):
+        return ((int(present) << 54) | (trigger << 50) | (phase << 48) | (clk_length << 32) | (delay << 16)
+                | length)
+
+    def clk_reset(self, delay, length=RESET_CYCLES, trigger=0, present=False):
+        assert not present or length >= 3
+        self._event(EVENT_CLK_RESET, 0, self._reset_word(delay, length, trigger=trigger, present=present))
         self.model.end_segment()
         self.model.reset_clk()
         self.burst_start = 0
 
-    def axi_reset(self, delay, length=RESET_CYCLES):
-        self._event(EVENT_AXI_RESET, 0, (delay << 16) | length)
+    def axi_reset(self, delay, length=RESET_CYCLES, phase=0, trigger=0):
+        self._event(EVENT_AXI_RESET, 0, self._reset_word(delay, length, phase=phase, trigger=trigger))
         self.model.reset_axi()
 
-    def both_reset(self, delay, length=RESET_CYCLES, clk_length=0, phase=0):
+    def both_reset(self, delay, length=RESET_CYCLES, clk_length=0, phase=0, trigger=0):
         """Both resets from one falling edge; clk_length gives rst_n its own length in clk cycles."""
-        self._event(EVENT_BOTH_RESET, 0, (phase << 48) | (clk_length << 32) | (delay << 16) | length)
+        self._event(EVENT_BOTH_RESET, 0, self._reset_word(delay, length, clk_length, phase, trigger))
         self.model.end_segment()
         self.model.reset_both()
         self.burst_start = 0
@@ -315,6 +350,15 @@ class Case:
 
     def hold(self, cycles, gap=0):
         self._event(EVENT_READY_HOLD, gap, cycles)
+
+    def hold_pulse(self, cycles, after, gap=0):
+        """quad_ready low for a number of cycles, high for one, then low for after more."""
+        assert after > 0
+        self._event(EVENT_READY_HOLD, gap, (after << 32) | cycles)
+
+    def hold_responses(self, cycles, gap=0):
+        """s_axi_bready and s_axi_rready low for a number of cycles."""
+        self._event(EVENT_READY_HOLD, gap, (1 << 16) | cycles)
 
     # files
     def finish(self, out_root):
@@ -1429,6 +1473,161 @@ def case_reset_min(case):
     case.wait_idle()
 
 
+def one_quad(qx, qy, depth, rows=(0, 1), **state):
+    """A LESS rectangle on quad (qx, qy), both pixel rows or the given ones."""
+    box = (2 * qx, 2 * qx + 1, 2 * qy + rows[0], 2 * qy + rows[-1])
+    return set_plane(rectangle(box, depth_func=LESS, **state), z24(depth))
+
+
+def case_kill_stall(case):
+    far, near = 0xF00000, 0x800000
+    case.ready(255)
+
+    # Four quads launched, then quad F waits on the stalled port with four victims behind it. Their killers
+    # come while they wait between the queue store and the output register, so the victims must be dropped
+    # there, and the kill FIFO stays free for the kills of the launched quads that follow.
+    case.tile_start()
+    for qx in range(4):
+        case.tri(one_quad(qx, 4, far, opaque=0))
+    case.wait_idle(check=False)
+    case.hold(400)
+    case.tri(one_quad(15, 15, far, opaque=0))
+    for qx in range(4):
+        case.tri(one_quad(qx, 8, far, opaque=0))
+    for qx in range(4):
+        case.tri_pinned(one_quad(qx, 8, near), PIN_BLOCK, gap=100 if qx == 0 else 0)
+    for qx in range(4):
+        case.tri_pinned(one_quad(qx, 4, near), PIN_PORT, gap=100 if qx == 0 else 0)
+    case.wait_idle(check=False)
+    case.read_exact(REG_QUADS_DROPPED, 4)
+    case.read_exact(REG_KILLS_SENT, 4)
+    case.read_exact(REG_KILLS_DROPPED, 0)
+    case.clear_counters()
+
+    # A kill of F itself, which waits on the port: F leaves whole and the kill follows it.
+    case.tile_start()
+    case.hold(100)
+    case.tri(one_quad(15, 15, far, opaque=0))
+    case.tri_pinned(one_quad(15, 15, near), PIN_PORT, gap=40)
+    case.wait_idle()
+
+    # Victim V one to six places behind F, with its killer 0 to 9 idle cycles after it, so that the kill finds
+    # V in the issue stage, the read stage, each prefetch entry or the queue store. It kills V whole or its
+    # upper pixels. A killer of four launched quads goes just before it, so the kill FIFO holds their kills as
+    # V's kill arrives.
+    whole = 0
+    killers = 0
+    for place in range(1, 7):
+        for delay in range(10):
+            for rows in ((0, 1), (0,)):
+                case.tile_start()
+                for pixel in range(4):
+                    case.tri(single_pixel(16 + (pixel & 1), pixel >> 1, far, opaque=0))
+                case.wait_idle(check=False)
+                case.hold(150)
+                case.tri(one_quad(15, 15, far, opaque=0))
+                for filler in range(place - 1):
+                    case.tri(one_quad(4 + filler, 12, far, opaque=0))
+                case.tri(one_quad(0, 8, far, opaque=0))
+                case.tri_pinned(one_quad(8, 0, near), PIN_PORT, gap=delay)
+                case.tri_pinned(one_quad(0, 8, near, rows=rows), PIN_BLOCK)
+                case.wait_idle()
+                whole += int(rows == (0, 1))
+                killers += 1
+
+    # V five places behind F, and one cycle of quad_ready high PULSE cycles after the stall begins. F leaves, and
+    # V is read out of the store at one of the cycles around its kill, so that the kill also finds it in the
+    # issue stage.
+    for pulse in range(16, 36):
+        for rows in ((0, 1), (0,)):
+            case.tile_start()
+            for pixel in range(4):
+                case.tri(single_pixel(16 + (pixel & 1), pixel >> 1, far, opaque=0))
+            case.wait_idle(check=False)
+            case.hold_pulse(pulse, 150)
+            case.tri(one_quad(15, 15, far, opaque=0))
+            for filler in range(4):
+                case.tri(one_quad(4 + filler, 12, far, opaque=0))
+            case.tri(one_quad(0, 8, far, opaque=0))
+            case.tri_pinned(one_quad(8, 0, near), PIN_PORT, gap=6)
+            case.tri_pinned(one_quad(0, 8, near, rows=rows), PIN_BLOCK)
+            case.wait_idle()
+            whole += int(rows == (0, 1))
+            killers += 1
+    case.read_exact(REG_QUADS_DROPPED, whole)
+    case.read_exact(REG_KILLS_SENT, 1 + 4 * killers)
+    case.read_exact(REG_KILLS_DROPPED, 0)
+
+
+def case_reset_ports(case):
+    case.ready(255)
+
+    # rst_n with the triangle port ready, idle and in a stream of transfers. A triangle presented from the
+    # second falling edge of the pulse must wait for the reset to end and then be drawn.
+    case.tile_start()
+    case.wait_idle(check=False)
+    case.read(REG_ID)
+    case.clk_reset(delay=0, trigger=TRIGGER_TRI_READY, present=True)
+    case.tri(one_quad(3, 3, 0x800000))
+    case.tile_end()
+    case.wait_idle()
+    case.tile_start()
+    case.tri(empty_triangle())
+    case.repeat(40)
+    case.clk_reset(delay=10, trigger=TRIGGER_TRI_READY, present=True)
+    case.tri(set_plane(rectangle((0, 15, 0, 15)), z24(0x700000)))
+    case.tile_end()
+    case.wait_idle()
+
+    # rst_n with a quad waiting on the port behind quad_ready low, and with quads leaving every cycle
+    case.tile_start()
+    case.hold(100)
+    case.tri(one_quad(5, 5, 0x800000))
+    case.clk_reset(delay=0, trigger=TRIGGER_QUAD_VALID)
+    case.tri(one_quad(5, 5, 0x900000))
+    case.tile_end()
+    case.wait_idle()
+    case.tile_start()
+    case.tri(set_plane(rectangle((0, 31, 0, 15), opaque=0), z24(0x800000)))
+    case.clk_reset(delay=0, trigger=TRIGGER_QUAD_VALID)
+    case.tri(set_plane(rectangle((0, 31, 16, 31)), z24(0x800000)))
+    case.tile_end()
+    case.wait_idle()
+
+    # rst_n as the kill port sends four kills of launched quads
+    case.tile_start()
+    for pixel in range(4):
+        case.tri(single_pixel(16 + (pixel & 1), pixel >> 1, 0xF00000, opaque=0))
+    case.wait_idle(check=False)
+    case.tri(one_quad(8, 0, 0x800000))
+    case.clk_reset(delay=0, trigger=TRIGGER_KILL_VALID)
+    case.tri(one_quad(8, 0, 0x700000))
+    case.tile_end()
+    case.wait_idle()
+
+    # aresetn with a write response and a read response waiting behind BREADY and RREADY low, with an aclk
+    # edge first in the pulse and with a clk edge alone first
+    for phase in (1, 2):
+        case.hold_responses(40)
+        case.write_meet_read(REG_CLEAR_DEPTH, 0x123456 + phase, OFFSET_TOGETHER)
+        case.axi_reset(delay=0, phase=phase, trigger=TRIGGER_RESPONSES)
+        case.read(REG_CLEAR_DEPTH)
+        case.check_registers()
+
+    # both, with a quad waiting on the port and both responses waiting
+    case.tile_start()
+    case.hold(100)
+    case.hold_responses(60)
+    case.tri(one_quad(6, 6, 0x800000))
+    case.write_meet_read(REG_CONTROL, 0x1, OFFSET_TOGETHER)
+    case.both_reset(delay=0, phase=2, trigger=TRIGGER_QUAD_VALID | TRIGGER_RESPONSES)
+    case.read(REG_CONTROL)
+    case.tile_start()
+    case.tri(one_quad(6, 6, 0x900000))
+    case.tile_end()
+    case.wait_idle()
+
+
 CASES = [
     ("workload", case_workload, 101),
     ("registers", case_registers, 108),
@@ -1444,6 +1643,8 @@ CASES = [
     ("random", case_random, 112),
     ("concurrent", case_concurrent, 113),
     ("reset_min", case_reset_min, 114),
+    ("kill_stall", case_kill_stall, 115),
+    ("reset_ports", case_reset_ports, 116),
 ]
 
 

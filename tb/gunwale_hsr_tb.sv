@@ -8,6 +8,7 @@ module gunwale_hsr_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int KILL_QUIET = 64;
   localparam longint unsigned CYCLE_LIMIT = 200000;
+  localparam int TRIGGER_LIMIT = 1000;
 
   // EVENT KINDS
   localparam logic [3:0] EVENT_TRANSFER = 4'd0;
@@ -32,6 +33,16 @@ module gunwale_hsr_tb;
   localparam logic [3:0] PARTNER_TRANSFER = 4'd1;
   localparam logic [3:0] PARTNER_STREAM = 4'd2;
   localparam int OFFSET_TOGETHER = -128;
+
+  // OUTPUTS HIGH AT A RESET'S FALL
+  localparam int TRIGGER_TRI_READY = 0;
+  localparam int TRIGGER_QUAD_VALID = 1;
+  localparam int TRIGGER_KILL_VALID = 2;
+  localparam int TRIGGER_RESPONSES = 3;
+
+  // KILL OUTCOMES FIXED BY THE CASE
+  localparam int PIN_BLOCK = 0;
+  localparam int PIN_PORT = 1;
 
   // COMMANDS
   localparam logic [1:0] CMD_TRIANGLE = 2'd0;
@@ -188,6 +199,9 @@ module gunwale_hsr_tb;
   int kill_killer [0:KILL_LIMIT-1];
   int kill_victim [0:KILL_LIMIT-1];
   logic [3:0] kill_record_lanes [0:KILL_LIMIT-1];
+  logic [1:0] kill_record_pin [0:KILL_LIMIT-1];
+  logic [3:0] pinned_block [0:QUAD_LIMIT-1];  // lanes that must be killed before the quad leaves
+  logic [3:0] pinned_port [0:QUAD_LIMIT-1];   // lanes that must leave with the quad and be killed on the kill port
 
   // OBSERVED QUADS AND KILLS
   bit seen [0:QUAD_LIMIT-1];
@@ -298,6 +312,8 @@ module gunwale_hsr_tb;
       end else begin
         expected[quad_total] = quad_file[line];
         model_killed[quad_total] = 4'd0;
+        pinned_block[quad_total] = 4'd0;
+        pinned_port[quad_total] = 4'd0;
         seen[quad_total] = 1'b0;
         seen_coverage[quad_total] = 8'd0;
         seen_killed[quad_total] = 4'd0;
@@ -357,7 +373,12 @@ module gunwale_hsr_tb;
         kill_killer[record] = killer_index;
         kill_victim[record] = killer_index - distance;
         kill_record_lanes[record] = lanes;
+        kill_record_pin[record] = kill_file[record + 1][29:28];
         model_killed[killer_index - distance] |= lanes;
+        if (kill_record_pin[record][PIN_BLOCK])
+          pinned_block[killer_index - distance] |= lanes;
+        if (kill_record_pin[record][PIN_PORT])
+          pinned_port[killer_index - distance] |= lanes;
       end
     end
   endtask
@@ -479,6 +500,12 @@ module gunwale_hsr_tb;
           fail($sformatf("quad tag 0x%02x: expected lane %0d whole or killed, %s, seen %s", data[7:0], p, expected_text(index),
                          quad_text(data)));
       end
+      if ((coverage_to_lanes(coverage) & pinned_block[index]) != 4'd0)
+        fail($sformatf("quad tag 0x%02x: expected lanes 0x%x removed, since they were killed while the quad waited behind the quad on the stalled port, seen %s",
+                       data[7:0], pinned_block[index], quad_text(data)));
+      if ((coverage_to_lanes(coverage) & pinned_port[index]) != pinned_port[index])
+        fail($sformatf("quad tag 0x%02x: expected lanes 0x%x kept, since their kill came after the quad reached the port, seen %s",
+                       data[7:0], pinned_port[index], quad_text(data)));
     end
     quads_checked++;
     seen[index] = 1'b1;
@@ -500,6 +527,9 @@ module gunwale_hsr_tb;
     end
     if (lanes == 4'd0 || (lanes & ~model_killed[index]) != 4'd0)
       fail($sformatf("kill tag 0x%02x: expected lanes within 0x%x, seen 0x%x", tag, model_killed[index], lanes));
+    if ((lanes & pinned_block[index]) != 4'd0)
+      fail($sformatf("kill tag 0x%02x: expected no kill-port transfer of lanes 0x%x, since they were killed while the quad waited behind the quad on the stalled port, seen lanes 0x%x",
+                     tag, pinned_block[index], lanes));
     seen_killed[index] |= lanes;
     kills_seen++;
     kills_checked++;
@@ -517,6 +547,7 @@ module gunwale_hsr_tb;
     int index;
     logic [7:0] net;
     logic [3:0] overlap;
+    string outcome;
 
     missing_kills = 0;
     quads_dropped = 0;
@@ -526,6 +557,13 @@ module gunwale_hsr_tb;
       if (kill_killer[record] >= limit)
         break;
       index = kill_victim[record];
+      if (kill_record_pin[record][PIN_PORT] && !(seen[index] && (seen_killed[index] & kill_record_lanes[record]) == kill_record_lanes[record])) begin
+        outcome = "the quad dropped";
+        if (seen[index])
+          outcome = "no such kill-port transfer";
+        fail($sformatf("kill tag 0x%02x lanes 0x%x (killer tag 0x%02x): expected on the kill port, seen %s", expected[index][7:0],
+                       kill_record_lanes[record], expected[kill_killer[record]][7:0], outcome));
+      end
       if (seen[index]) begin
         net = seen_coverage[index] & ~lanes_to_coverage(seen_killed[index]);
         overlap = coverage_to_lanes(net) & kill_record_lanes[record];
@@ -585,6 +623,7 @@ module gunwale_hsr_tb;
   // quad_ready draws from $urandom, reseeded in this process from +seed and the mode event's seed.
   int unsigned ready_probability = 255;
   int unsigned ready_hold = 0;
+  int unsigned ready_hold_after = 0;    // low again after one cycle high, once ready_hold has run out
   int unsigned ready_seed = 0;
   bit ready_reseed = 1'b0;
 
@@ -599,10 +638,29 @@ module gunwale_hsr_tb;
       if (ready_hold != 0) begin
         quad_ready = 1'b0;
         ready_hold--;
+      end else if (ready_hold_after != 0) begin
+        quad_ready = 1'b1;
+        ready_hold = ready_hold_after;
+        ready_hold_after = 0;
       end else if (ready_probability >= 255)
         quad_ready = 1'b1;
       else
         quad_ready = ($urandom % 256) < ready_probability;
+    end
+  end
+
+  // AXI RESPONSE READIES
+  int unsigned response_hold = 0;
+
+  initial begin
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    forever begin
+      @(negedge clk);
+      s_axi_bready = response_hold == 0;
+      s_axi_rready = response_hold == 0;
+      if (response_hold != 0)
+        response_hold--;
     end
   end
 
@@ -672,7 +730,7 @@ module gunwale_hsr_tb;
       @(axi_tick);
       if (epoch != axi_reset_epoch)
         return;
-      if (s_axi_bvalid)
+      if (s_axi_bvalid && s_axi_bready)
         break;
     end
     if (s_axi_bresp != 2'b00)
@@ -705,7 +763,7 @@ module gunwale_hsr_tb;
       @(axi_tick);
       if (epoch != axi_reset_epoch)
         return;
-      if (s_axi_rvalid)
+      if (s_axi_rvalid && s_axi_rready)
         break;
     end
     data = s_axi_rdata;
@@ -805,7 +863,11 @@ module gunwale_hsr_tb;
   // RESETS
   // A clk-domain reset ends the segment, so the checker moves on when rst_n rises again: old
   // quads may still leave the design while its synchronizer catches up.
-  task automatic apply_reset(input logic [3:0] kind, input int length, input int clk_length);
+  bit held_done = 1'b1;
+  longint clk_rise_edge = -1;           // first edge that samples rst_n high after the last clk-domain reset
+
+  task automatic apply_reset(input logic [3:0] kind, input int length, input int clk_length, input bit present,
+                             input logic [415:0] held);
     bit clk_domain;
     bit axi_domain;
     int clk_cycles;
@@ -836,8 +898,27 @@ module gunwale_hsr_tb;
     last = clk_cycles > axi_cycles ? clk_cycles : axi_cycles;
     for (int step = 1; step <= last; step++) begin
       @(negedge clk);
+
+      // the held transfer, first seen by the third edge that samples rst_n low
+      if (present && step == 2) begin
+        automatic logic [415:0] copy = held;
+        automatic int epoch = clk_reset_epoch;
+        held_done = 1'b0;
+        fork
+          begin
+            last_transfer = copy;
+            send_transfer(copy[403:402], copy[399:0], epoch);
+            if (epoch == clk_reset_epoch && transfer_edge != clk_rise_edge + 3)
+              fail($sformatf("triangle port: expected the transfer presented during the reset accepted at the 4th clk edge that samples rst_n high (edge %0d), seen edge %0d",
+                             clk_rise_edge + 3, transfer_edge));
+            held_done = 1'b1;
+          end
+        join_none
+      end
+
       if (clk_domain && step == clk_cycles) begin
         rst_n = 1'b1;
+        clk_rise_edge = longint'(cycle);
         start_segment(segment + 1);
       end
       if (axi_domain && step == axi_cycles)
@@ -853,6 +934,7 @@ module gunwale_hsr_tb;
               @(negedge clk);
             if (clk_later) begin
               rst_n = 1'b1;
+              clk_rise_edge = longint'(cycle);
               start_segment(segment + 1);
             end else
               aresetn = 1'b1;
@@ -1127,7 +1209,12 @@ module gunwale_hsr_tb;
         ready_reseed = 1'b1;
       end
       EVENT_READY_HOLD:
-        ready_hold = int'(word[15:0]);
+        if (word[16])
+          response_hold = int'(word[15:0]);
+        else begin
+          ready_hold = int'(word[15:0]);
+          ready_hold_after = int'(word[47:32]);
+        end
       EVENT_WRITE_MEET:
         write_meet(word, clk_epoch, axi_epoch);
       EVENT_TRANSFER_READ:
@@ -1164,6 +1251,29 @@ module gunwale_hsr_tb;
   realtime first_transfer_time = 0.0;
   realtime last_output_time = 0.0;
 
+  // RESET TRIGGERS
+  longint unsigned trigger_start = 0;
+  logic [415:0] held_transfer = '0;
+
+  function automatic bit trigger_met(input logic [3:0] mask);
+    return (!mask[TRIGGER_TRI_READY] || tri_ready) && (!mask[TRIGGER_QUAD_VALID] || quad_valid)
+           && (!mask[TRIGGER_KILL_VALID] || kill_valid) && (!mask[TRIGGER_RESPONSES] || (s_axi_bvalid && s_axi_rvalid));
+  endfunction
+
+  function automatic string trigger_text(input logic [3:0] mask);
+    string text;
+    text = "";
+    if (mask[TRIGGER_TRI_READY])
+      text = {text, " tri_ready"};
+    if (mask[TRIGGER_QUAD_VALID])
+      text = {text, " quad_valid"};
+    if (mask[TRIGGER_KILL_VALID])
+      text = {text, " kill_valid"};
+    if (mask[TRIGGER_RESPONSES])
+      text = {text, " s_axi_bvalid s_axi_rvalid"};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
   // STIMULUS
   initial begin
     logic [415:0] word;
@@ -1184,10 +1294,8 @@ module gunwale_hsr_tb;
     s_axi_wvalid = 1'b0;
     s_axi_wdata = '0;
     s_axi_wstrb = '0;
-    s_axi_bready = 1'b1;
     s_axi_arvalid = 1'b0;
     s_axi_araddr = '0;
-    s_axi_rready = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
 
@@ -1204,6 +1312,10 @@ module gunwale_hsr_tb;
       case_names.push_back("concurrent");
     if (test_name == "reset_both")
       case_names.push_back("reset_min");
+    if (test_name == "kills")
+      case_names.push_back("kill_stall");
+    if (test_name == "reset_clk")
+      case_names.push_back("reset_ports");
 
     foreach (case_names[case_index]) begin
       if (failed)
@@ -1246,13 +1358,31 @@ module gunwale_hsr_tb;
           while (cycle < issue_cycle + longint'(word[31:16]))
             @(negedge clk);
           // phase 1 puts an aclk edge first in the pulse, phase 2 a clk edge alone
-          while ((word[49:48] == 2'd1 && aclk) || (word[49:48] == 2'd2 && !aclk))
+          trigger_start = cycle;
+          while ((word[49:48] == 2'd1 && aclk) || (word[49:48] == 2'd2 && !aclk) || !trigger_met(word[53:50])) begin
+            if (cycle > trigger_start + longint'(TRIGGER_LIMIT) && !failed)
+              fail($sformatf("event %0d: expected %s high before the reset, not seen in %0d cycles", event_number,
+                             trigger_text(word[53:50]), TRIGGER_LIMIT));
             @(negedge clk);
+          end
+          if (word[53:50] != 4'd0)
+            $display("bench: event %0d reset falls at cycle %0d with %s high", event_number, cycle, trigger_text(word[53:50]));
+          held_transfer = '0;
+          if (word[54]) begin
+            if (event_number == stim_count || stim[event_number + 1][415:412] != EVENT_TRANSFER
+                || kind == EVENT_AXI_RESET)
+              fail($sformatf("case stim.hex event %0d: a clk-domain reset that presents the next transfer must be followed by one",
+                             event_number));
+            held_transfer = stim[event_number + 1];
+          end
+          wait (held_done);
           issue_cycle = cycle;
-          apply_reset(kind, int'(word[15:0]), int'(word[47:32]));
+          apply_reset(kind, int'(word[15:0]), int'(word[47:32]), word[54], held_transfer);
           last_progress = cycle;
+          if (word[54])
+            event_number++;
         end else begin
-          wait (event_done);
+          wait (event_done && held_done);
           repeat (int'(word[411:404]))
             @(negedge clk);
           issue_cycle = cycle;
@@ -1271,7 +1401,7 @@ module gunwale_hsr_tb;
             run_event(word, clk_reset_epoch, axi_reset_epoch);
         end
       end
-      wait (event_done);
+      wait (event_done && held_done);
 
       // final drain and checks
       if (!failed)
@@ -1318,23 +1448,50 @@ module gunwale_hsr_tb;
   end
 
   // CLK-DOMAIN MONITOR
-  // The reset model follows the two-flop synchronizer. Outputs must be at their reset value
-  // once the synchronized reset has been seen by one edge, and until it is released.
+  // A domain is in reset from the second edge that samples its reset low to the second edge that
+  // samples it high. A tick shows the outputs after the previous edge, so they must be low at every
+  // tick two edges after one that sampled rst_n low. tri_ready rises only at the third edge that
+  // samples rst_n high, so it must be low one tick longer.
   bit clk_sync_first = 1'b1;
   bit clk_sync_second = 1'b1;
-  bit clk_sync_second_before = 1'b1;
+  bit clk_sync_third = 1'b1;
   int ticks_since_clk_reset = 0;
+  int ticks_in_clk_reset = 0;
   bit quad_held = 1'b0;
   logic [39:0] quad_held_data = '0;
 
+  function automatic string edge_text(input string clock, input string reset, input bit level, input int count);
+    string suffix;
+    string value;
+    suffix = "th";
+    if (count == 1)
+      suffix = "st";
+    else if (count == 2)
+      suffix = "nd";
+    else if (count == 3)
+      suffix = "rd";
+    value = "low";
+    if (level)
+      value = "high";
+    return $sformatf("the %0d%s %s edge that samples %s %s", count, suffix, clock, reset, value);
+  endfunction
+
   always @(tick) begin
-    if (!clk_sync_second && !clk_sync_second_before && started && (tri_ready || quad_valid || kill_valid))
-      fail($sformatf("clk-domain reset: expected tri_ready, quad_valid and kill_valid low, seen %b %b %b", tri_ready, quad_valid,
-                     kill_valid));
-    clk_sync_second_before = clk_sync_second;
+    if (started && ((!clk_sync_second && (tri_ready || quad_valid || kill_valid)) || (!clk_sync_third && tri_ready))) begin
+      string accepted;
+      accepted = "";
+      if (tri_valid && tri_ready)
+        accepted = ", with a triangle accepted";
+      fail($sformatf("clk-domain reset: at %s, expected tri_ready, quad_valid and kill_valid low, seen %b %b %b%s",
+                     rst_n ? edge_text("clk", "rst_n", 1'b1, ticks_since_clk_reset + 1)
+                           : edge_text("clk", "rst_n", 1'b0, ticks_in_clk_reset + 1),
+                     tri_ready, quad_valid, kill_valid, accepted));
+    end
+    clk_sync_third = clk_sync_second;
     clk_sync_second = clk_sync_first;
     clk_sync_first = rst_n;
     ticks_since_clk_reset = rst_n ? ticks_since_clk_reset + 1 : 0;
+    ticks_in_clk_reset = rst_n ? 0 : ticks_in_clk_reset + 1;
 
     if (started && ticks_since_clk_reset > 4) begin
       if ($isunknown({tri_ready, quad_valid, kill_valid}))
@@ -1400,10 +1557,6 @@ module gunwale_hsr_tb;
   int reads_open = 0;
 
   always @(axi_tick) begin
-    if (!axi_sync_second && !axi_sync_second_before && started
-        && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-      fail($sformatf("aclk-domain reset: expected AXI ready and valid outputs low, seen awready %b wready %b arready %b bvalid %b rvalid %b",
-                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     if (started && aresetn && axi_sync_second && axi_sync_second_before
         && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
       fail("unknown value on an AXI ready or valid output");
@@ -1432,6 +1585,53 @@ module gunwale_hsr_tb;
     axi_sync_second_before = axi_sync_second;
     axi_sync_second = axi_sync_first;
     axi_sync_first = aresetn;
+  end
+
+  // ACLK-DOMAIN RESET CHECK
+  // Checked before every clk edge. s_axi_bvalid and s_axi_rvalid must be low whenever aresetn is
+  // low, and every AXI ready and valid output while the domain is in reset, as for the clk domain.
+  bit axi_reset_first = 1'b1;
+  bit axi_reset_second = 1'b1;
+  int axi_edges_low = 0;
+  int axi_edges_high = 0;
+
+  always @(tick) begin
+    bit domain;
+    string seen;
+    string place;
+    string reason;
+    domain = !axi_reset_second;
+    seen = "";
+    if (domain && s_axi_awready)
+      seen = {seen, " s_axi_awready"};
+    if (domain && s_axi_wready)
+      seen = {seen, " s_axi_wready"};
+    if (domain && s_axi_arready)
+      seen = {seen, " s_axi_arready"};
+    if ((domain || !aresetn) && s_axi_bvalid)
+      seen = {seen, " s_axi_bvalid"};
+    if ((domain || !aresetn) && s_axi_rvalid)
+      seen = {seen, " s_axi_rvalid"};
+    if (started && seen != "") begin
+      place = aresetn ? edge_text("aclk", "aresetn", 1'b1, axi_edges_high + 1) : edge_text("aclk", "aresetn", 1'b0, axi_edges_low + 1);
+      if (aclk)
+        place = {"the clk edge before ", place};
+      reason = "";
+      if (!domain)
+        reason = " while aresetn is low";
+      fail($sformatf("aclk-domain reset: at %s, expected AXI readies, s_axi_bvalid and s_axi_rvalid low%s, seen%s high", place,
+                     reason, seen));
+    end
+    if (started && !aclk && aresetn && axi_edges_high == 2 && !s_axi_arready)
+      fail("aclk-domain reset: at the 3rd aclk edge that samples aresetn high, expected s_axi_arready high, seen low");
+
+    // the next clk edge is an aclk edge
+    if (!aclk) begin
+      axi_reset_second = axi_reset_first;
+      axi_reset_first = aresetn;
+      axi_edges_low = aresetn ? 0 : axi_edges_low + 1;
+      axi_edges_high = aresetn ? axi_edges_high + 1 : 0;
+    end
   end
 
 endmodule
