@@ -1558,6 +1558,17 @@ def case_kill_stall(case):
     case.read_exact(REG_KILLS_SENT, 1 + 4 * killers)
     case.read_exact(REG_KILLS_DROPPED, 0)
 
+    # V right behind F, and the one cycle of quad_ready high that loads V into the output register moved across
+    # its kill. Where the two meet the order is free, so these kills are checked by their net effect alone.
+    for pulse in range(12, 36):
+        for rows in ((0, 1), (0,)):
+            case.tile_start()
+            case.hold_pulse(pulse, 150)
+            case.tri(one_quad(15, 15, far, opaque=0))
+            case.tri(one_quad(0, 8, far, opaque=0))
+            case.tri(one_quad(0, 8, near, rows=rows), gap=6)
+            case.wait_idle()
+
 
 def case_reset_ports(case):
     case.ready(255)
