@@ -261,6 +261,8 @@ module gunwale_hsr
 
   // OUTPUT QUEUE
   logic [3:0]      kill_push;
+  logic [3:0]      kill_at_load;
+  logic            kill_load;
   logic [3:0][7:0] kill_push_tag;
   logic [3:0][3:0] kill_push_lanes;
   logic            pending_valid;
@@ -278,6 +280,8 @@ module gunwale_hsr
     .victim_tag      (victim_tag),
     .victim_lanes    (victim_lanes),
     .kill_push       (kill_push),
+    .kill_at_load    (kill_at_load),
+    .kill_load       (kill_load),
     .kill_push_tag   (kill_push_tag),
     .kill_push_lanes (kill_push_lanes),
     .pending_valid   (pending_valid),
@@ -302,6 +306,8 @@ module gunwale_hsr
     .rst           (rst),
     .test_enable   (scan_en),
     .push_valid    (kill_push),
+    .push_at_load  (kill_at_load),
+    .push_load     (kill_load),
     .push_tag      (kill_push_tag),
     .push_lanes    (kill_push_lanes),
     .pending_valid (pending_valid),

@@ -6,6 +6,8 @@ module hsr_kill (
 
   // kills from the output queue, up to four a cycle
   input  logic [3:0]      push_valid,
+  input  logic [3:0]      push_at_load,
+  input  logic            push_load,
   input  logic [3:0][7:0] push_tag,
   input  logic [3:0][3:0] push_lanes,
 
@@ -35,13 +37,13 @@ module hsr_kill (
     if (rst) begin
       incoming_valid <= 4'h0;
     end else begin
-      incoming_valid <= push_valid;
+      incoming_valid <= push_valid | (push_at_load & {4{push_load}});
     end
   end
 
   hsr_clock_gate u_incoming_gate (
     .clk(clk),
-    .enable(|push_valid),
+    .enable(|(push_valid | push_at_load)),
     .test_enable(test_enable),
     .gated_clk(incoming_clock)
   );

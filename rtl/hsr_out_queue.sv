@@ -15,6 +15,8 @@ module hsr_out_queue (
 
   // kills of quads loaded into the output register, to the kill unit
   output logic [3:0]      kill_push,
+  output logic [3:0]      kill_at_load,
+  output logic            kill_load,
   output logic [3:0][7:0] kill_push_tag,
   output logic [3:0][3:0] kill_push_lanes,
   output logic            pending_valid,
@@ -88,7 +90,8 @@ module hsr_out_queue (
       in_queue[i] = offset[i] < 8'd64;
       waiting_offset[i] = victim_tag[i] - oldest_tag;
       waiting[i] = !waiting_offset[i][7];
-      kill_push[i] = victim_valid[i] && (!waiting[i] || at_load[i]);
+      kill_push[i] = victim_valid[i] && !waiting[i];
+      kill_at_load[i] = victim_valid[i] && at_load[i];
     end
   end
 
@@ -283,7 +286,7 @@ module hsr_out_queue (
   assign take_head = load && head_live;
   assign take_next = load && head_drop && next_live;
   assign pop_count = 3'(take_head || head_drop) + 3'(take_next);
-  assign load_entry = take_next ? prefetch_next : prefetch_read;
+  assign load_entry = head_live ? prefetch_read : prefetch_next;
 
   assign drop_valid = read_drop || head_drop;
   assign drop_tag = read_drop ? read_tag : prefetch_tag[prefetch_read];
@@ -376,12 +379,16 @@ module hsr_out_queue (
   end
 
   // A kill that meets its victim at the load goes to the kill unit, since the flags of the entry go no further.
+  // The match leaves out quad_ready, which the kill unit applies at its input register: the port budget
+  // leaves no time for quad_ready to reach the kill unit's clock gate.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      at_load[i] = take_head && victim_tag[i] == prefetch_tag[prefetch_read] ||
-                   take_next && victim_tag[i] == prefetch_tag[prefetch_next];
+      at_load[i] = head_live && victim_tag[i] == prefetch_tag[prefetch_read] ||
+                   head_drop && next_live && victim_tag[i] == prefetch_tag[prefetch_next];
     end
   end
+
+  assign kill_load = load;
 
   // OUTPUT REGISTER
   // quad_ready is the load enable itself, so a quad can leave every cycle.
