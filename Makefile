@@ -39,8 +39,10 @@ include scripts/checks.mk
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/4_place.odb
 
-check-floorplan: $(BUILD)/4_place.odb
-	openroad -no_init -exit -threads $(NUM_THREADS) scripts/check_floorplan.tcl
+# CI reads the placed database and sign-off the final one.
+FLOORPLAN_DB ?= $(BUILD)/4_place.odb
+check-floorplan: $(FLOORPLAN_DB)
+	FLOORPLAN_DB=$(FLOORPLAN_DB) openroad -no_init -exit -threads $(NUM_THREADS) scripts/check_floorplan.tcl
 
 # The README's picture, drawn from the outlines in the final database.
 picture: $(BUILD)/6_final.odb
@@ -65,7 +67,7 @@ signoff: views
 	$(MAKE) four-state || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-physical || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
 
 clean:

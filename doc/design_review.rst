@@ -94,9 +94,12 @@ in the testbench (``workload``, ``stalls``, ``hazards``, ``kills``, ``tiles``,
      - Utilization is measured on the routed database. About 7,800 um2 of scan
        netlist plus 15% plus 2,760 um2 of macros gives about 210 x 105 um, and
        the first routed run fixes the outline.
-     - Placement utilization script on the placed and the routed database,
-       against 53%: 55.5% routed in run r04 (55.9% with taps), within the
-       4-point tolerance
+     - The floorplan check, against 53% within 1 point, counting standard
+       cells and macros without fill, decap and taps. On the final database
+       (``make signoff``) it counts the routed cells. On the placed database
+       (CI) it adds to the placed cells the share that the tree, hold,
+       repair and ECO stages added to them in run r12. The physical check
+       measures the final database the same way.
    * - 9
      - With ``quad_ready`` registered, the output stage sees a transfer a cycle
        late. It repeats a quad (a duplicate tag) or drops valid every other

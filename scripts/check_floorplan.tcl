@@ -2,7 +2,11 @@ source flow/layout_settings.tcl
 
 # TARGETS
 set planned_utilization 0.53
-set utilization_tolerance 0.01 ;# of the routed area that sizes the outline
+set utilization_tolerance 0.01 ;# of the core
+# The tree, hold, repair and ECO stages add cells after placement, so a placed database is judged with this
+# share of its cell area added. Run r12, taps left out: 12,517.7 um2 placed (49.5% of the core with taps by
+# the placement report) and 14,129.3 um2 routed, 12.9% more.
+set later_cell_share 0.129
 set planned_aspect 2.0
 set planned_macros 10
 set planned_chains 16
@@ -10,14 +14,20 @@ set chain_balance 0.05
 set planned_signal_layer M7
 set planned_supply_layer M9
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/4_place.odb"}]
+set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/flow/4_place.odb"}]
 set failures 0
+set not_judged 0
 
 proc result {name passed detail} {
   puts [format "%-4s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
   }
+}
+
+proc not_applicable {name detail} {
+  puts [format "%-4s %-20s %s" N/A $name $detail]
+  incr ::not_judged
 }
 
 if {![file exists $database]} {
@@ -37,36 +47,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A database is placed (no clock tree), built to the tree stage (tree, no wires) or routed.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set tree 1
+    break
+  }
+}
+set stage [expr {$routed ? "routed" : ($tree ? "clock tree built, not routed" : "placed, no clock tree")}]
+puts "database $database: $stage"
+
 # OUTLINE AND UTILIZATION
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result outline [expr {abs($aspect - $planned_aspect) < 0.01 && $aspect_ratio == $planned_aspect}] \
   [format "core %s x %s um, %.3f to 1" [um [$core dx]] [um [$core dy]] $aspect]
 
+# Fill, decap and taps are left out.
+proc physical_only {master} {
+  return [expr {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" ||
+    [regexp {^(DECAP|FILL|TAPCELL)} [$master getName]]}]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+  if {[physical_only $master]} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline is sized from the routed area, so the placed cells fill less of it than the routed ones will.
-# The check holds the outline to the routed area at the planned utilization, and shows the placed share.
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set dbu [[ord::get_db_block] getDefUnits]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set sized_utilization [expr {$routed_area * $dbu * $dbu / $core_area}]
-result utilization [expr {abs($sized_utilization - $planned_utilization) <= $utilization_tolerance &&
-    $target_utilization == $planned_utilization}] \
-  [format "routed area %.1f um2 fills %.1f%% of the core, against %.0f%% +/- %.0f points; placed cells %.1f%%" \
-    $routed_area [expr {100 * $sized_utilization}] [expr {100 * $planned_utilization}] \
-    [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+if {$routed} {
+  set later_area 0.0
+  set counted [format "routed cells %.1f um2" $cell_area]
+} else {
+  set later_area [expr {$later_cell_share * $cell_area}]
+  set counted [format "placed cells %.1f um2 + %.1f um2 (%.1f%%) for later stages" \
+    $cell_area $later_area [expr {100 * $later_cell_share}]]
+}
+set utilization [expr {($cell_area + $later_area + $macro_area) / $core_area}]
+set judged [format "%.2f%%: %s + macros %.1f um2 over core %.1f um2, without fill, decap and taps;\
+ target %.0f%% +/- %.0f point" [expr {100 * $utilization}] $counted $macro_area $core_area \
+  [expr {100 * $planned_utilization}] [expr {100 * $utilization_tolerance}]]
+if {$tree && !$routed} {
+  not_applicable utilization [format "cells %.1f um2: the share for later stages counts from placement,\
+ and this database has the tree and its hold cells but not the ECO's" $cell_area]
+} else {
+  result utilization [expr {abs($utilization - $planned_utilization) <= $utilization_tolerance &&
+      $target_utilization == $planned_utilization}] $judged
+}
 
 # MACROS
 result macro_count [expr {[llength $macros] == $planned_macros}] "[llength $macros] macros, $planned_macros planned"
@@ -124,22 +167,29 @@ foreach inst $macros {
     lappend misses "[$inst getName] has no halo of $macro_halo um"
   }
 }
+set keepouts {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend keepouts [list [$macro getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set placed_cells 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
+  incr placed_cells
   set box [$inst getBBox]
-  foreach macro $macros {
-    set keepout [$macro getBBox]
-    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
-        [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
-      lappend misses "[$inst getName] inside the keep-out of [$macro getName]"
+  foreach keepout $keepouts {
+    lassign $keepout macro x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend misses "[$inst getName] inside the keep-out of $macro"
     }
   }
 }
 result keepout [expr {![llength $misses]}] \
   [expr {[llength $misses] ? "[llength $misses] misses, first [lindex $misses 0]" :
-    "every macro has a $macro_halo um halo with no cell in it"}]
+    "every macro has a $macro_halo um halo, none of the $placed_cells placed cells in it"}]
 
 # PINS
 proc pin_side {bterm} {
@@ -180,7 +230,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 result pin_sides [expr {![llength $misses]}] \
-  [expr {[llength $misses] ? "[llength $misses] misses: [lrange $misses 0 4]" :
+  [expr {[llength $misses] ? "[llength $misses] misses: [join [lrange $misses 0 4] {, }]" :
     "tri_, quad_, kill_ north, s_axi_, clocks, resets and scan_ west"}]
 
 # North edge order: every triangle pin west of every quad pin, and every quad pin west of every kill pin.
@@ -224,19 +274,35 @@ foreach bterm $signal_pins {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > $top_signal} {
-      lappend misses "[$net getName] wired on [[$shape getTechLayer] getName]"
-      break
+result signal_layers [expr {![llength $misses]}] \
+  [expr {[llength $misses] ? "[llength $misses] misses: [join [lrange $misses 0 4] {, }]" :
+    "flow routes signals on $min_routing_layer to $max_routing_layer, signal pins on M7 or below"}]
+
+# A via that reaches M8 counts as a miss too.
+if {$routed} {
+  set misses {}
+  set wired 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr wired
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [[$decoder getLayer] getName]
+      if {[lsearch $layer_order $layer] > $top_signal} {
+        lappend misses "[$net getName] wired on $layer"
+        break
+      }
     }
   }
+  result signal_wires [expr {![llength $misses]}] \
+    [expr {[llength $misses] ? "[llength $misses] misses: [join [lrange $misses 0 4] {, }]" :
+      "$wired routed signal nets on M7 or below"}]
+} else {
+  not_applicable signal_wires "no routed wires in this database"
 }
-result signal_layers [expr {![llength $misses]}] \
-  [expr {[llength $misses] ? "[llength $misses] misses: [lrange $misses 0 4]" : "signals on M1 to M7"}]
 
 set misses {}
 foreach supply {VDD VSS} {
@@ -257,28 +323,52 @@ result supply_pins [expr {![llength $misses]}] \
   [expr {[llength $misses] ? [join [lsort -unique $misses] ", "] : "VDD and VSS pins on $planned_supply_layer"}]
 
 # DEPTH REGISTER FILE REGION
+# Every cell of u_coarse is a member of the region's group. Placement, the tree stage, the repair at global
+# route and the ECO also join their new buffers inside the region to it (join_region), and each member must
+# lie inside. Other cells inside the region are counted but not judged.
+proc inside_region {inst boxes} {
+  set cell [$inst getBBox]
+  foreach box $boxes {
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set region [$block findRegion $hiz_region_name]
+set group [$block findGroup $hiz_region_name]
 set misses {}
 set coarse_count 0
-if {$region eq "NULL" || ![llength [$region getBoundaries]]} {
-  lappend misses "no region $hiz_region_name"
+set joined_count 0
+set others_inside 0
+if {$region eq "NULL" || ![llength [$region getBoundaries]] || $group eq "NULL"} {
+  lappend misses "no region or group $hiz_region_name"
 } else {
   set boxes [$region getBoundaries]
   foreach inst [$block getInsts] {
-    if {![regexp {^u_coarse[./]} [string map {\\ {}} [$inst getName]]]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
       continue
     }
-    incr coarse_count
-    set cell [$inst getBBox]
-    set inside 0
-    foreach box $boxes {
-      if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
-          [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-        set inside 1
+    set coarse [regexp {^u_coarse[./]} [string map {\\ {}} [$inst getName]]]
+    set member [expr {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq $hiz_region_name}]
+    set inside [expr {[$inst isPlaced] && [inside_region $inst $boxes]}]
+    if {$coarse} {
+      incr coarse_count
+      if {!$member} {
+        lappend misses "[$inst getName] not a member"
+      } elseif {!$inside} {
+        lappend misses "[$inst getName] outside"
       }
-    }
-    if {!$inside || ![$inst isPlaced]} {
-      lappend misses [$inst getName]
+    } elseif {$member} {
+      incr joined_count
+      if {!$inside} {
+        lappend misses "[$inst getName] (joined) outside"
+      }
+    } elseif {$inside && ![physical_only $master]} {
+      incr others_inside
     }
   }
   if {!$coarse_count} {
@@ -286,14 +376,15 @@ if {$region eq "NULL" || ![llength [$region getBoundaries]]} {
   }
 }
 result hiz_region [expr {![llength $misses]}] \
-  [expr {[llength $misses] ? "[llength $misses] outside: [lrange $misses 0 4]" :
-    "all $coarse_count cells of u_coarse inside $hiz_region_name"}]
+  [expr {[llength $misses] ? "[llength $misses] misses: [join [lrange $misses 0 4] {, }]" :
+    "all $coarse_count cells of u_coarse and $joined_count joined buffers inside $hiz_region_name;\
+ $others_inside other cells inside, not judged"}]
 
 # SCAN CHAINS
-# A chain is traced from scan_in[i] through buffers, inverters and lockup latches to a scan input, and on
-# from each flop's output to the next scan input or to scan_out[i].
+# A chain is traced from scan_in[i] through buffers, inverters, delay cells and lockup latches to a scan
+# input, and on from each flop's output to the next scan input or to scan_out[i].
 proc scan_next {net depth} {
-  if {$depth > 8} {
+  if {$depth > 32} {
     return {}
   }
   foreach bterm [$net getBTerms] {
@@ -382,9 +473,10 @@ if {[llength $lengths] == $planned_chains && [tcl::mathfunc::max {*}$lengths] > 
 result scan_chains [expr {![llength $misses]}] \
   [expr {[llength $misses] ? [join [lrange $misses 0 4] ", "] : $detail}]
 
+set unjudged [expr {$not_judged ? ", $not_judged not applicable" : ""}]
 if {$failures} {
-  puts "floorplan check: $failures failed"
+  puts "floorplan check: $failures failed$unjudged"
   exit 1
 }
-puts "floorplan check: all passed"
+puts "floorplan check: all passed$unjudged"
 exit 0

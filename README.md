@@ -123,7 +123,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 | `make bench` | lint-free RTL and the twelve bench runs (with the concurrent and reset_min cases), through `signoff --only lock,design,bench` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each restarting from its checkpoint in `build/flow` |
 | `make early` | `signoff --early` on the placed database |
-| `make check-floorplan` | the project's floorplan and scan check on the placed database |
+| `make check-floorplan` | the project's floorplan, region, utilization and scan check on the placed database, or on the one that `FLOORPLAN_DB` names (`make signoff` gives the final database) |
 | `make four-state`, `scan-shift`, `check-physical` | the project's own checks for what sign-off does not measure |
 | `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database (two passes, `flow/eco_pass.sh`), and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
