@@ -18,7 +18,33 @@ set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "
 set failures 0
 set not_judged 0
 
+# OPEN ITEMS
+# A miss listed in signoff/pending as check_floorplan.ITEM is printed OPEN and lets the check pass, as
+# sign-off does with its own rows. A listed item that passes fails the check, so a stale row gets removed.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set listed {}
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^check_floorplan\.(\S+)} $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $file
+}
+set open_items 0
+
 proc result {name passed detail} {
+  if {$name in $::listed} {
+    if {$passed} {
+      puts [format "%-4s %-20s %s" FAIL $name "$detail, but listed in $::pending_file: remove the row"]
+      incr ::failures
+    } else {
+      puts [format "%-4s %-20s %s" OPEN $name "$detail (listed in $::pending_file)"]
+      incr ::open_items
+    }
+    return
+  }
   puts [format "%-4s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr ::failures
@@ -474,9 +500,10 @@ result scan_chains [expr {![llength $misses]}] \
   [expr {[llength $misses] ? [join [lrange $misses 0 4] ", "] : $detail}]
 
 set unjudged [expr {$not_judged ? ", $not_judged not applicable" : ""}]
+set unmet [expr {$open_items ? ", $open_items open" : ""}]
 if {$failures} {
-  puts "floorplan check: $failures failed$unjudged"
+  puts "floorplan check: $failures failed$unmet$unjudged"
   exit 1
 }
-puts "floorplan check: all passed$unjudged"
+puts "floorplan check: [expr {$open_items ? "no other item failed" : "all passed"}]$unmet$unjudged"
 exit 0
