@@ -1566,6 +1566,15 @@ def one_quad(qx, qy, depth, rows=(0, 1), **state):
     return set_plane(rectangle(box, depth_func=LESS, **state), z24(depth))
 
 
+def quad_rows(case, qy, count, depth):
+    """count LESS quads that kill nothing, in quad rows from qy down."""
+    while count > 0:
+        width = min(count, 16)
+        case.tri(set_plane(rectangle((0, 2 * width - 1, 2 * qy, 2 * qy + 1), depth_func=LESS, opaque=0), z24(depth)))
+        count -= width
+        qy += 1
+
+
 def case_kill_stall(case):
     far, near = 0xF00000, 0x800000
     case.ready(255)
@@ -1655,6 +1664,28 @@ def case_kill_stall(case):
             case.tri(one_quad(0, 8, far, opaque=0))
             case.tri(one_quad(0, 8, near, rows=rows), gap=6)
             case.wait_idle()
+
+    # Three victims V wait dead behind a live quad in the prefetch buffer while the port is stalled. The 64 slots
+    # released by the read-ahead stages let the quads N, 64 tags after V, take the same history slots before V is
+    # dropped. The drops must leave the slots of N valid, so that the killers of N after the stall still find
+    # them. The tags of V step through every slot.
+    for first in range(0, 64, 3):
+        case.tile_start()
+        quad_rows(case, 8, (first - 2 - case.model.tag) % 64, far)
+        case.wait_idle(check=False)
+        case.hold(300)
+        case.tri(one_quad(15, 1, far, opaque=0))
+        case.tri(one_quad(14, 1, far, opaque=0))
+        victim = case.model.tag
+        assert victim % 64 == first
+        case.tri(set_plane(rectangle((0, 5, 0, 1), opaque=0), z24(far)))
+        case.tri_pinned(set_plane(rectangle((0, 5, 0, 1)), z24(near)), PIN_BLOCK, gap=40)
+        fillers = (victim + 64 - case.model.tag) % 256
+        assert fillers == 58
+        quad_rows(case, 4, fillers, far)
+        case.tri(set_plane(rectangle((0, 5, 2, 3), opaque=0), z24(far)))
+        case.tri(set_plane(rectangle((0, 5, 2, 3)), z24(near)))
+        case.wait_idle()
 
 
 def case_reset_ports(case):
