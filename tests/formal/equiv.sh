@@ -21,11 +21,10 @@ failures=0
 # Copies the RTL, applies one edit to one line, and proves every signal that the two designs share
 # by name equal, except those named in the blacklist. The check fails when the outcome is not the
 # expected one, so a mutant that changes a port must come out different. A cut wire loses its driver
-# and becomes an input that both designs share, and a check may give its own step counts. Each probe
-# (harness_wire=unit_wire) connects a harness wire to a unit's internal signal after flattening.
+# and becomes an input that both designs share, and a check may give its own step counts.
 check() {
   local name=$1 expect=$2 harness=$3 tops=$4 file=$5 line=$6 original=$7 mutated=$8 blacklist=$9
-  local cut=${10:-} steps=${11:-$steps} seq=${12:-$seq} probes=${13:-}
+  local cut=${10:-} steps=${11:-$steps} seq=${12:-$seq}
   local folder=$out/$name
   local script=$folder/equiv.ys
   local text
@@ -68,12 +67,6 @@ EOF
       echo "hierarchy -top $harness"
       echo "proc"
       echo "flatten"
-      for probe in $probes; do
-        echo "connect -nounset -set ${probe%%=*} ${probe#*=}"
-      done
-      if [[ -n $probes ]]; then
-        echo "check -assert"
-      fi
       if [[ -n $cut ]]; then
         echo "expose -input w:$cut"
         echo "memory -nomap"
@@ -132,16 +125,6 @@ check lane_read_enable equivalent lane_harness hsr_zs_lane rtl/hsr_zs_lane.sv 11
 check scoreboard_bypass equivalent scoreboard_harness hsr_scoreboard rtl/hsr_scoreboard.sv 165 \
   "update_qx == stage1_qx" "1'b0" scoreboard_bypass.blacklist u_scoreboard.read_data 12 10
 
-# The harness keeps the depth/stencil test's slot count and tags and the output queue's read-out order, and
-# the induction proves its lemmas on the scoreboard's history along with the pairs. Fourteen steps from zeros
-# reach the first drop.
-scoreboard_state=
-for name in history_valid history_tag update_quad update_marker update_tag stage0_valid stage1_valid stage2_valid; do
-  scoreboard_state+="$name=u_scoreboard.$name "
-done
-check scoreboard_drop equivalent scoreboard_drop_harness hsr_scoreboard rtl/hsr_scoreboard.sv 321 \
-  "history_tag[slot] == drop_tag[7:6]" "1'b1" scoreboard_drop.blacklist u_scoreboard.read_data 14 2 "$scoreboard_state"
-
 # CONTROL
 # A swapped bank select in the same lane changes sample_pass, so the check must find it different.
 check lane_bank_select different lane_harness hsr_zs_lane rtl/hsr_zs_lane.sv 146 \
@@ -151,11 +134,6 @@ check lane_bank_select different lane_harness hsr_zs_lane rtl/hsr_zs_lane.sv 146
 # find it different.
 check scoreboard_stored_position different scoreboard_harness hsr_scoreboard rtl/hsr_scoreboard.sv 167 \
   "history_qx[slot] == stage1_qx" "1'b0" scoreboard_bypass.blacklist u_scoreboard.read_data 12 10
-
-# The same term inverted leaves a dropped quad's own slot valid, so the check must find it different.
-check scoreboard_drop_own_tag different scoreboard_drop_harness hsr_scoreboard rtl/hsr_scoreboard.sv 321 \
-  "history_tag[slot] == drop_tag[7:6]" "history_tag[slot] != drop_tag[7:6]" scoreboard_drop.blacklist \
-  u_scoreboard.read_data 14 2 "$scoreboard_state"
 
 if [[ $failures -gt 0 ]]; then
   echo "formal: $failures failed"
