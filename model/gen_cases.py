@@ -1665,9 +1665,9 @@ def case_kill_stall(case):
             case.tri(one_quad(0, 8, near, rows=rows), gap=6)
             case.wait_idle()
 
-    # Three victims V wait dead behind a live quad in the prefetch buffer while the port is stalled. The 64 slots
-    # released by the read-ahead stages let the quads N, 64 tags after V, take the same history slots before V is
-    # dropped. The drops must leave the slots of N valid, so that the killers of N after the stall still find
+    # Three victims V wait dead behind a live quad in the prefetch buffer while the port is stalled. Quads in the
+    # read-ahead stages hold no queue slot, so the quads N, 64 tags after V, take the history slots of V before V
+    # is dropped. The drops must leave the slots of N valid, so that the killers of N after the stall still find
     # them. The tags of V step through every slot.
     for first in range(0, 64, 3):
         case.tile_start()

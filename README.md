@@ -77,7 +77,7 @@ extracted. The last column gives run r10's figure where it differs.
 | sustained quad rate | at least 900 permille | 990 permille | bench, workload run | same |
 | bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim 24 of 24 on the synthesized and final netlists | sign-off | same |
 | coverage | 90% of lines and branches, in CI from freeze | passes (99.9% of lines, 99.7% of branches) | sign-off | passes |
-| mutants | 26 of 30, 14 of 20 | at 967bc1e, 27 of 30 and 19 of 20; survivors 0, 9, 30 and 95; 0, 30 and 95 proved equivalent in the functional mode by `make formal` (30 and 95 under stated input assumptions) | sign-off's `--only lock,design,bench,coverage,mutants -j 4`; `make formal` | 28 of 30 (mutant 29, now 30, proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95 |
+| mutants | 26 of 30, 14 of 20 | at 8335c5c, 27 of 30 and 20 of 20; survivors 0, 9 and 29; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off's `--only lock,design,bench,coverage,mutants -j 4`; `make formal` | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95 |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
 | utilization | 53% on the routed database, own check within 1 point | 54.3% (14,129 um2 of cells and 2,762 um2 of macros over 31,120 um2): miss | `make check-physical` | 53.5% |
 | outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
@@ -128,7 +128,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 | `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database (two passes, `flow/eco_pass.sh`), and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | every stage to the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
-| `make formal` | the equivalence proofs of mutants 0, 30 and 95 with their control mutants, about 30 minutes |
+| `make formal` | the equivalence proofs of mutants 0 and 29 with their control mutants, about 30 minutes |
 | `make hazard-carry` | the HAZARD_CYCLES carry case, about seven minutes, outside CI |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -176,13 +176,15 @@ r12's; in r12 only setup at SS is open in sign-off):
 - the project's own clock goals: clk skew 84.2 ps at SS against 60 ps (59.2 ps
   at FF), aclk 61.3 ps; latest register clock pin 417.2 ps (clk) and 442.2 ps
   (aclk) at SS, against 400 ps;
-- the sign-off mutant check counts survivors 0, 9 and 95. Survivors 0 and 95
-  are proved equivalent by `make formal` (95 under input assumptions that the
-  neighbouring units' RTL guarantees), which the check does not count.
-  Survivor 9 is caught only by `make hazard-carry`, outside the sign-off bench;
-- the bench does not see the scoreboard's history invalidation (mutant 95's
-  control passes all twelve runs), and the five kills that a mid-traffic reset
-  cuts in reset_both are not compared (`doc/verification.rst`);
+- the sign-off mutant check counts survivors 0, 9 and 29. Survivors 0 and 29
+  are proved equivalent by `make formal` (29 under an input assumption that the
+  depth/stencil test's same-pixel wait guarantees), which the check does not
+  count. Survivor 9 is caught only by `make hazard-carry`, outside the sign-off
+  bench;
+- the bench does not see a dropped quad's own history slot left valid (the
+  scoreboard's history invalidation taken out passes all twelve runs), and the
+  five kills that a mid-traffic reset cuts in reset_both are not compared
+  (`doc/verification.rst`);
 - the ECO stage's detailed route stops on DRT-1231 at one or two scan flops'
   SI pins in runs r07, r08t and r08, and passed on its second attempt, which
   frees the nets on those cells. Trial t08 stopped at the same pin as r08 and
