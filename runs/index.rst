@@ -1,9 +1,10 @@
 Runs
 ====
 
-RTL freeze: commit bc93b25, the last commit that changed ``rtl/``. Runs from
-r04 on build the frozen RTL, and an RTL change from here needs a reason from
-a report, a review or a failing test.
+RTL freeze: commit bc93b25. Runs r04 to r12 build the frozen RTL. An RTL
+change from there needs a reason from a report, a review or a failing test:
+run r13 builds the RTL of 3119b5a and later runs that of 5a6fe5b, whose
+reasons their commit messages give.
 
 One row per run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) in the ``func`` mode with 25 ps setup uncertainty and 5%
@@ -426,3 +427,25 @@ decap and taps, plus macros.
      -
      -
      - :doc:`b01_workload_scene`
+   * - r13
+     - d65f12b
+     - tree stage; stopped in routing after a new path from ``quad_ready``
+       into the kill unit's clock gate (-81.2 ps), repaired in 5a6fe5b
+     - -85.6 (tree stage; placement -27.4)
+     - -21.9
+     - +7.3 (FF)
+     -
+     -
+     - 14,082 + 2,762 at the tree stage
+     - :doc:`r13_tree_gates`
+   * - t19
+     - d65f12b with ``-clk_nets {clk aclk}`` (not committed)
+     - tree stage on r13's placement, no subtree under the clock gates; not
+       taken
+     - -153.6
+     - -109.6
+     - +0.3 (FF)
+     -
+     -
+     - 13,551 + 2,762 at the tree stage
+     - :doc:`r13_tree_gates`

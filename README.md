@@ -17,7 +17,10 @@ in the south-east corner, the output queue on the east edge), `hiz_region`
 (u_coarse) outlined in red under the triangle pins, and each pin group with its
 pin count. Drawn by the `make picture` scripts from r12's final database.*
 
-**Status: not signed off.** Run r12 is `make signoff SIGNOFF_FLAGS=--record`
+**Status: not signed off.** Run r12 built the frozen RTL. The RTL of 5a6fe5b
+(see RTL freeze below) has not yet been through a whole run and sign-off; run
+r13 built the RTL of 3119b5a to the tree stage and was stopped in routing
+(`runs/r13_tree_gates.rst`). Run r12 is `make signoff SIGNOFF_FLAGS=--record`
 with the flow of commit 9aa8df9 (`runs/r12_useful_skew.rst`), the latest
 whole run. Its clone was made from 14caa58 and brought to 9aa8df9 before and
 during the ECO stage; no commit in between changes a file that an earlier
@@ -57,10 +60,15 @@ region and broadcast nets on failing paths split on extracted parasitics
 ECO's own view and extraction (14 to 17 ps a pass in r12), since the nets
 that a repair changes are timed on the Steiner estimate.
 
-**RTL freeze.** The RTL is frozen at commit bc93b25, the last commit that
-changed `rtl/`. From here an RTL change needs a reason from a report, a review
-or a failing test. The two changes after run r02 that led to the freeze
-(6ddf6db, bc93b25) each name the report lines that asked for them.
+**RTL freeze.** The RTL was frozen at commit bc93b25. An RTL change from there
+needs a reason from a report, a review or a failing test, and two have been
+made, each laid out in a new run from synthesis: 3119b5a (kills of quads in
+the read-ahead stages act in the queue, and the port valids and readies drop
+with the reset; the bench cases `kill_stall` and `reset_ports` fail on the
+frozen RTL and pass on this one) and 5a6fe5b (`quad_ready` reached the kill
+unit's clock gate enable: -81.2 ps at SS in run r13's tree stage). The two
+changes after run r02 that led to the freeze (6ddf6db, bc93b25) each name the
+report lines that asked for them.
 
 ## Targets and results
 
@@ -74,7 +82,7 @@ extracted. The last column gives run r10's figure where it differs.
 | AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +101.9 ps (`s_axi_araddr[5]` into `u_csr`) | sign-off | +199.4 ps |
 | hold | 8 ps uncertainty | met at every corner: +1.3 ps at SS, +0.3 ps at TT, +2.3 ps at FF | sign-off | miss: -10.4 ps at SS, -7.4 ps at TT, -5.2 ps at FF |
 | slew, capacitance | 320 ps at SS | met at every corner, worst slew 279.2 ps at SS | sign-off | 287.7 ps at FF |
-| sustained quad rate | at least 900 permille | 990 permille | bench, workload run | same |
+| sustained quad rate | at least 900 permille | 920 permille on the workload scene of 2d26422 with the RTL of 5a6fe5b; r12's 990 was measured on the earlier case, which had no HiZ culls or hazard waits | bench, workload run | 990 (earlier case) |
 | bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim 24 of 24 on the synthesized and final netlists | sign-off | same |
 | coverage | 90% of lines and branches, in CI from freeze | passes (99.9% of lines, 99.7% of branches) | sign-off | passes |
 | mutants | 26 of 30, 14 of 20 | at 8335c5c, 27 of 30 and 20 of 20; survivors 0, 9 and 29; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off's `--only lock,design,bench,coverage,mutants -j 4`; `make formal` | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95 |
