@@ -2,7 +2,7 @@ gunwale-hsr integration notes
 =============================
 
 ``gunwale_hsr`` is one flat hard block, placed once in each shader core. It is
-a 2:1 rectangle, long side north. In run r08 the die is 253.80 x 129.06 um
+a 2:1 rectangle, long side north. In run r14 the die is 253.80 x 129.06 um
 (32,755 um2) around a core of 249.48 x 124.74 um, and the LEF of the run that
 is handed off gives the exact outline. The north edge carries the triangle,
 quad and kill ports and should face the core's setup and launch logic. The
@@ -10,18 +10,19 @@ west edge carries the register port, the clocks, the resets and scan. The south
 and east edges have no pins. The ports and their behaviour are specified in
 gunwale-hsr interface.
 
-The figures in these notes come from run r08, the release database, which is
-not signed off. Setup at SS misses by 123.5 ps on 530 of 29,487 endpoints
-(11.3 ns in all). The worst path runs from the coarse walker's walk state
-(``u_coarse.slice_started[3]_reg``) into the coarse setup stage's output
-register (``u_coarse.u_setup.out_triangle[485]_reg``). Of the 530 endpoints 190
-are in the coarse setup stage, 164 in the depth register file
-(``u_coarse.u_hiz``), 82 in the depth stage's fast-clear flags, 68 in the coarse
-rasterizer's group corner registers, 14 in the fine rasterizer and 12 in the
-triangle input's main entry. Slew is over the 320 ps limit on 3 pins at SS, 4 at
-TT and 32 at FF (339.1 ps at worst). Port register skew, hold, IR drop, DRC, LVS
-and equivalence pass in sign-off. The hand-off views of release 1.0 are made
-from this database.
+The figures in these notes come from run r14, a full run of the flow of
+commit 63ad77b, and the hand-off views are made from its final database.
+Sign-off's verdict on that database, with its setup misses at SS, its slew
+figures and the checks that pass, is given here once sign-off has run
+(figures of r14's sign-off to follow).
+
+The outline, clock and slack figures are printed by ``make
+integration-figures`` (``scripts/integration_figures.tcl``) from the final
+database and the SPEF that the finishing stage extracted from it, in one
+OpenROAD session per corner with the ``func`` constraints. ``FIGURES_DB`` and
+``FIGURES_SPEF`` name another database and its SPEF. The script only prints
+figures. Sign-off judges the slack, and ``make check-physical`` judges the
+clock tree, so their reports decide whether a figure below passes.
 
 Views
 -----
@@ -66,7 +67,7 @@ database.
        Arcs are tables over output load, at the input slew of the
        ``BUFx2_ASAP7_75t_L`` driver. The library comment names every port
        whose arcs start or end at a register file, and so rest on its
-       typical-only model. In run r08 there is none.
+       typical-only model. In run r14 there is none.
    * - netlist
      - ``gunwale_hsr.v``
      - ``write_verilog`` on the final database, without fillers, with the
@@ -94,15 +95,17 @@ database.
 
 Each mode session also writes the worst slack of each port group and between
 the two clocks at its corner, to ``reports/7_interface_slack_MODE_CORNER.txt``
-in the build folder (``7_interface_slack_func_ss.txt``, for example). The slack
-figures below come from these reports.
+in the build folder (``7_interface_slack_func_ss.txt``, for example). Those
+reports group the ports by interface and count every path between the clocks,
+ports included, so the tables below come from ``make integration-figures``
+instead.
 
 In ``shift`` OpenSTA passes no rising edge through a clock gate whose test
-enable is held at 1, so the ``shift`` sessions see only the 2,060 ``clk``
+enable is held at 1, so the ``shift`` sessions see only the 2,072 ``clk``
 registers that no gate clocks. The ``shift`` SDCs therefore count their budgets
-from one of those registers (``u_zs.clear_flags[1013]_reg`` at SS), where
-sign-off, which times the gated registers too, takes
-``u_fine.f1_edge_base[55]_reg``. The ``shift`` slack reports leave the gated
+from one of those registers (``u_zs.clear_flags[802]_reg`` at SS), where
+sign-off, which times the gated registers too, takes the register nearest the
+mean of all of them. The ``shift`` slack reports leave the gated
 registers out, so sign-off's ``shift`` figures are the ones to use.
 
 Clocks
@@ -130,7 +133,7 @@ with no exception between them, and a path between the two domains gets one
 ``clk`` period. The block builds both trees inside, and pads the ``aclk`` tree
 at its port so that both clocks reach their registers at about the same time.
 
-.. list-table:: Insertion delay to the register clock pins, run r08, extracted
+.. list-table:: Insertion delay to the register clock pins, run r14, extracted
    :header-rows: 1
 
    * - clock
@@ -140,42 +143,53 @@ at its port so that both clocks reach their registers at about the same time.
      - latest (ps)
    * - ``clk``
      - SS
-     - 366.9
-     - 332.9
-     - 417.2
+     - 380.8
+     - 342.7
+     - 430.4
    * - ``clk``
      - FF
-     - 220.7
-     - 198.6
-     - 257.8
+     - 228.1
+     - 204.0
+     - 256.4
    * - ``aclk``
      - SS
-     - 388.9
-     - 380.9
-     - 442.2
+     - 414.6
+     - 405.4
+     - 471.4
    * - ``aclk``
      - FF
-     - 227.7
-     - 223.7
-     - 231.3
+     - 242.6
+     - 237.6
+     - 245.9
 
-The figures are those of ``make check-physical`` on run r08, and the means are
-the arrivals that sign-off counts the port budgets from. The ``clk`` spread
-misses the block's own skew goal of 60 ps at SS (84.2 ps) and meets it at FF
-(59.2 ps), and the ``aclk`` spread misses it at SS (61.3 ps). The latest pin
-of both clocks is over the 400 ps insertion goal at SS. These are open items.
+The figures are those of ``make integration-figures`` on run r14, and ``make
+check-physical``, which judges them, reads the same from its own extraction.
+The means are the arrivals that sign-off counts the port budgets from. The
+``clk`` spread misses the block's own skew goal of 60 ps at SS (87.7 ps) and
+meets it at FF (52.4 ps). The ``aclk`` spread misses it at SS (66.0 ps) and
+meets it at FF (8.3 ps). The latest pin of both clocks is over the 400 ps
+insertion goal at SS. These are open items of the physical check.
+
+The latest ``aclk`` pin at SS is that of the scan lockup latch
+(``scan_lockup_0``), which opens on the falling edge, and the tree passes a
+fall more slowly than a rise at SS. The ``aclk`` flops lie within 405.4 to
+415.9 ps there. The ``aclk`` mean is 33.8 ps later than the ``clk`` mean at SS
+and 14.5 ps later at FF, which the hold slack from ``clk`` to ``aclk`` below
+reflects.
+
 The Liberty views carry the tree as minimum and maximum clock-tree-path arcs on
-``clk`` and ``aclk``. The minimum (228 ps on ``clk`` at SS) lies below the
+``clk`` and ``aclk``. The minimum (236 ps on ``clk`` at SS) lies below the
 earliest register because it also counts clock pins that are clocked ahead of
 the registers, such as those of the clock gates.
 
-Skew between the two clock pins at the top is taken from the paths between the
-domains. In run r08 the worst hold slack from ``clk`` to ``aclk`` registers is
-7.2 ps at FF, and from ``aclk`` to ``clk`` registers 33.5 ps. Setup between the
-domains has at least 195.2 ps of slack at SS (that figure is the ``scan_in[0]``
-input into an ``aclk`` register, timed against ``clk``; the worst
-register-to-register path was not reported apart). At the pins ``aclk`` may therefore lag ``clk`` by at most 7.2 ps
-and lead it by at most 33.5 ps.
+Skew between the two clock pins at the top is taken from the
+register-to-register paths between the domains. In run r14 the worst hold
+slack from ``clk`` to ``aclk`` registers is 5.7 ps at FF (a counter into
+``u_csr.s_axi_rdata[17]_reg``), and from ``aclk`` to ``clk`` registers 37.0 ps
+at FF. Setup between the domains has at least 270.0 ps of slack at SS, from
+``aclk`` to ``clk``, and 445.8 ps from ``clk`` to ``aclk``. At the pins
+``aclk`` may therefore lag ``clk`` by at most 5.7 ps and lead it by at most
+37.0 ps.
 
 Resets
 ------
@@ -246,10 +260,10 @@ The budgets are the delays outside the block, counted from the mean clock
 arrival at the block's registers, with every input driven by
 ``BUFx2_ASAP7_75t_L`` and every output driving 5 fF. They are those of the
 ``func`` constraints and of the sign-off limits. The smallest delay is 0 on
-every port. The slack is that of run r08, setup at SS and hold at the worse of
-SS and FF.
+every port. The slack is that of run r14, setup at SS and hold at the worse of
+SS and FF (FF on every row).
 
-.. list-table:: Port budgets in ``func`` and slack in run r08
+.. list-table:: Port budgets in ``func`` and slack in run r14
    :header-rows: 1
 
    * - ports
@@ -262,61 +276,64 @@ SS and FF.
      - ``clk``
      - 355
      -
-     - 40.5
-     - 11.8
+     - 95.3
+     - 11.0
    * - ``tri_ready``
      - ``clk``
      -
      - 355
-     - 353.1
-     - 63.4
+     - 184.9
+     - 62.7
    * - ``quad_ready``
      - ``clk``
      - 400
      -
-     - 25.3
-     - 26.4
+     - 11.0
+     - 20.7
    * - ``quad_valid``, ``quad_data``
      - ``clk``
      -
      - 400
-     - 211.3
-     - 66.8
+     - 127.8
+     - 48.8
    * - ``kill_*``
      - ``clk``
      -
      - 400
-     - 277.9
-     - 65.2
+     - 109.9
+     - 56.4
    * - ``s_axi_*`` inputs
      - ``aclk``
      - 900
      -
-     - 172.8
+     - 158.9
      - 7.7
    * - ``s_axi_*`` outputs
      - ``aclk``
      -
      - 900
-     - 583.5
-     - 51.1
+     - 533.3
+     - 53.1
    * - ``scan_in``
      - ``clk``
      - 400
      -
-     - 195.2
-     - 16.6
+     - 195.5
+     - 28.7
    * - ``scan_out``
      - ``clk``
      -
      - 400
-     - 174.7
-     - 39.7
+     - 163.0
+     - 41.6
 
-Run r08 meets every budget at both corners. The smallest margins are setup on
-``quad_ready`` (25.3 ps) and the triangle inputs (40.5 ps) at SS, and hold on
-the register inputs (7.7 ps at FF). In ``shift`` the scan ports have 2,000 ps each
-way and the other budgets stay as above, and sign-off finds no hold miss there.
+Every port group of run r14 has positive slack at both corners. The smallest
+margins are setup on ``quad_ready`` at SS (11.0 ps, into the quad queue's
+``u_out_queue.prefetch_count[2]_reg``), and hold on the register inputs
+(7.7 ps) and the triangle inputs (11.0 ps) at FF. In ``shift`` the scan ports
+have 2,000 ps each way and the other budgets stay as above. Sign-off's hold
+figure for ``shift`` is given here once sign-off has run (figures of r14's
+sign-off to follow).
 
 A stronger load or a weaker driver takes time from the block's side.
 ``quad_ready`` goes straight into the load enable of the quad output register,
@@ -336,7 +353,7 @@ x on the north edge and y on the west edge.
 
 The tables below are the pin list that ``make views`` writes
 (``gunwale_hsr_pins.rst``, by ``flow/views_pins.tcl``), here from the final
-database of run r08. They are generated.
+database of run r14. They are generated.
 
 .. csv-table:: Signal pins
    :header: edge, pins, layer, count, first (um), last (um)
@@ -396,23 +413,23 @@ The limit on static IR drop inside the block is 2% of the supply on each rail
 (14 mV at 0.70 V), measured from the M9 pins. The budget assumes 2 mW per SRAM
 macro, an estimate, because the register files have no power model beyond a
 typical Liberty view. Sign-off adds these 2 mW to what that Liberty gives for
-the workload (about 6.2 mW a macro in run r08), so its drop rests on about
-8.2 mW a macro, 82.1 mW for the ten. Run r08 reads 1.36% on VDD and 1.42% on
-VSS, and both pass. The block is the only level of this project, so it takes
+the workload, and its drop rests on the sum. The macro power and the drop on
+VDD and VSS in run r14 are those of sign-off's report (figures of r14's
+sign-off to follow). The block is the only level of this project, so it takes
 the whole 2%. The drop in the core's grid down to the M9 pins comes on top and
 must be budgeted by the integrator.
 
-The power figure, 115.1 mW in run r08, comes from sign-off's power check. Its
-activity is that of the sustained workload run of the bench (eight tiles of
-opaque triangles, 990 quads per 1,000 cycles on the RTL), simulated on the
-final netlist without cell delays, with ``clk`` at 0.888 ns and ``aclk`` at
-1.776 ns. Every pin's activity is taken over the whole run of 10.1 us, of
-which the workload fills all but the first 17 ns and the last 77 ns. The
+The power figure comes from sign-off's power check. Its activity is that of
+the sustained workload run of the bench (eight tiles of opaque triangles, 990
+quads per 1,000 cycles on the RTL), simulated on the final netlist without
+cell delays, with ``clk`` at 0.888 ns and ``aclk`` at 1.776 ns. Every pin's
+activity is taken over the whole run, idle start and end included. The
 configuration names no power corner, so the figure is computed at sign-off's
 default, the typical corner (TT, 0.70 V, 25 C), with the extracted parasitics
-and the ``func`` drivers and loads. Glitch power is not counted. Of the total, 82.1 mW is the
-register files' estimate above, and the standard cells take 33.0 mW, of which
-15.7 mW is in the clock network. The IR-drop check uses this figure.
+and the ``func`` drivers and loads. Glitch power is not counted. The IR-drop
+check uses this figure. The total of run r14 and its parts (register files,
+standard cells and their clock network) are those of sign-off's report
+(figures of r14's sign-off to follow).
 
 Scan
 ----
@@ -423,12 +440,12 @@ functional operation. In ``shift`` both clocks run at 10 ns (100 MHz), and the
 clock gates pass the clock. A chain that holds ``aclk`` flops starts with them
 and enters the ``clk`` flops through a lockup latch.
 
-In run r08 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
-flops, chains 1 to 3 hold 860 flops and chains 4 to 15 hold 859. A scan flop
-passes its scan input to QN inverted, so a chain with an odd number of flops
-inverts: chains 4 to 15 invert and chains 0 to 3 do not. The scan report of the
-final run (``reports/scan_chains.txt`` in the build folder) gives each chain's
-order.
+In run r14 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
+flops, and chains 1 to 15 hold 860 flops each. A scan flop passes its scan
+input to QN inverted, so a chain with an odd number of flops inverts. Every
+chain of run r14 holds an even number, so no chain inverts. The scan report of
+the final run (``reports/scan_chains.txt`` in the build folder) gives each
+chain's order.
 
 SRAM timing
 -----------
@@ -439,6 +456,6 @@ derate the macros by 10% at both corners. Timing through the macros, the hold
 buffers on their inputs and the macros' power are therefore estimates, and the
 memory's views must replace the model before the block's timing can be taken
 as final. No port has its first or last register in a register file, so the
-port arcs of run r08's Liberty views rest on the kit's cells alone, and each
+port arcs of run r14's Liberty views rest on the kit's cells alone, and each
 view says so in its library comment. The block's internal slack does rest on
 the macro model.
