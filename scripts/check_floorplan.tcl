@@ -20,7 +20,9 @@ set not_judged 0
 
 # OPEN ITEMS
 # A miss listed in signoff/pending as check_floorplan.ITEM is printed OPEN and lets the check pass, as
-# sign-off does with its own rows. A listed item that passes fails the check, so a stale row gets removed.
+# sign-off does with its own rows. A listed item that passes is printed with a note and does not fail: synthesis
+# does not repeat its netlist, so the placed utilization moves by about a point from run to run (54.20% and
+# 53.51% on two CI placements of one commit).
 set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
 set listed {}
 if {[file exists $pending_file]} {
@@ -37,8 +39,7 @@ set open_items 0
 proc result {name passed detail} {
   if {$name in $::listed} {
     if {$passed} {
-      puts [format "%-4s %-20s %s" FAIL $name "$detail, but listed in $::pending_file: remove the row"]
-      incr ::failures
+      puts [format "%-4s %-20s %s" PASS $name "$detail (listed in $::pending_file, passing in this run)"]
     } else {
       puts [format "%-4s %-20s %s" OPEN $name "$detail (listed in $::pending_file)"]
       incr ::open_items
