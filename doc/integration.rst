@@ -11,10 +11,13 @@ and east edges have no pins. The ports and their behaviour are specified in
 gunwale-hsr interface.
 
 The figures in these notes come from run r14, a full run of the flow of
-commit 63ad77b, and the hand-off views are made from its final database.
-Sign-off's verdict on that database, with its setup misses at SS, its slew
-figures and the checks that pass, is given here once sign-off has run
-(figures of r14's sign-off to follow).
+commit 63ad77b on the RTL of 5a6fe5b, and the hand-off views are made from
+its final database, which is not signed off. Sign-off ends SIGNOFF OPEN:
+setup at SS misses by 65.7 ps on 70 of 29,511 endpoints (1.57 ns in all), all
+in or into the coarse setup stage (worst ``u_coarse.u_setup.first_b[46]_reg``
+to ``u_coarse.u_setup.out_triangle[478]_reg``). Slew is within the 320 ps
+limit at every corner (284.2 ps at worst, at SS), and hold, port register
+skew, register clock pin slew, IR drop, DRC, LVS and equivalence pass.
 
 The outline, clock and slack figures are printed by ``make
 integration-figures`` (``scripts/integration_figures.tcl``) from the final
@@ -331,9 +334,8 @@ Every port group of run r14 has positive slack at both corners. The smallest
 margins are setup on ``quad_ready`` at SS (11.0 ps, into the quad queue's
 ``u_out_queue.prefetch_count[2]_reg``), and hold on the register inputs
 (7.7 ps) and the triangle inputs (11.0 ps) at FF. In ``shift`` the scan ports
-have 2,000 ps each way and the other budgets stay as above. Sign-off's hold
-figure for ``shift`` is given here once sign-off has run (figures of r14's
-sign-off to follow).
+have 2,000 ps each way and the other budgets stay as above. Sign-off finds
+hold met in ``shift`` at every corner (+4.5 ps at worst, at TT).
 
 A stronger load or a weaker driver takes time from the block's side.
 ``quad_ready`` goes straight into the load enable of the quad output register,
@@ -413,23 +415,24 @@ The limit on static IR drop inside the block is 2% of the supply on each rail
 (14 mV at 0.70 V), measured from the M9 pins. The budget assumes 2 mW per SRAM
 macro, an estimate, because the register files have no power model beyond a
 typical Liberty view. Sign-off adds these 2 mW to what that Liberty gives for
-the workload, and its drop rests on the sum. The macro power and the drop on
-VDD and VSS in run r14 are those of sign-off's report (figures of r14's
-sign-off to follow). The block is the only level of this project, so it takes
+the workload, and its drop rests on the sum: 82.0 mW for the ten macros in
+run r14, about 8.2 mW a macro. Run r14 reads 1.36% on VDD and 1.42% on VSS,
+both at the output queue's macro. The block is the only level of this project, so it takes
 the whole 2%. The drop in the core's grid down to the M9 pins comes on top and
 must be budgeted by the integrator.
 
 The power figure comes from sign-off's power check. Its activity is that of
-the sustained workload run of the bench (eight tiles of opaque triangles, 990
-quads per 1,000 cycles on the RTL), simulated on the final netlist without
+the sustained workload run of the bench (16 tiles, 774 triangles of mixed size
+and depth order, 920 quads per 1,000 cycles on the RTL, 10.0 us), simulated on
+the final netlist without
 cell delays, with ``clk`` at 0.888 ns and ``aclk`` at 1.776 ns. Every pin's
 activity is taken over the whole run, idle start and end included. The
 configuration names no power corner, so the figure is computed at sign-off's
 default, the typical corner (TT, 0.70 V, 25 C), with the extracted parasitics
 and the ``func`` drivers and loads. Glitch power is not counted. The IR-drop
-check uses this figure. The total of run r14 and its parts (register files,
-standard cells and their clock network) are those of sign-off's report
-(figures of r14's sign-off to follow).
+check uses this figure. Run r14 reads 119.6 mW: 82.0 mW in the register files'
+estimate and 37.6 mW in the standard cells, of which 16.9 mW is in the clock
+network.
 
 Scan
 ----

@@ -449,3 +449,16 @@ decap and taps, plus macros.
      -
      - 13,551 + 2,762 at the tree stage
      - :doc:`r13_tree_gates`
+   * - r14
+     - 5a6fe5b placed, 63ad77b tree to views, fa3fe0c sign-off (no stage
+       input changed between them; see record)
+     - whole sign-off on the repaired RTL, flow of r12
+     - -65.7
+     - -1.57
+     - +5.3 (SS), +4.5 (TT), +4.8 (FF), met at every corner
+     - 0
+     - 0 from the ECO router, first attempt in both passes; sign-off DRC
+       passes
+     - 14,201 + 2,762 (54.9% by sign-off's count; 54.9% by the finishing
+       stage's report)
+     - :doc:`r14_rtl_repair`

@@ -9,41 +9,37 @@ the survivors to shader launch one quad per cycle. It is one flat ASAP7 block,
 `gunwale_hsr`, with ten two-port SRAM macros, built for 1.125 GHz at SS
 (0.63 V, 100 C).
 
-![Floorplan of run r12](doc/images/layout.png)
+![Floorplan of run r14](doc/images/layout.png)
 
-*Run r12: standard cells in blue, the ten SRAM macros in orange (eight depth
+*Run r14: standard cells in blue, the ten SRAM macros in orange (eight depth
 and stencil banks in four facing pairs on the south edge, the scoreboard tags
 in the south-east corner, the output queue on the east edge), `hiz_region`
 (u_coarse) outlined in red under the triangle pins, and each pin group with its
-pin count. Drawn by the `make picture` scripts from r12's final database.*
+pin count. Drawn by the `make picture` scripts from r14's final database.*
 
-**Status: not signed off.** Run r12 built the frozen RTL. The RTL of 5a6fe5b
-(see RTL freeze below) has not yet been through a whole run and sign-off; run
-r13 built the RTL of 3119b5a to the tree stage and was stopped in routing
-(`runs/r13_tree_gates.rst`). Run r12 is `make signoff SIGNOFF_FLAGS=--record`
-with the flow of commit 9aa8df9 (`runs/r12_useful_skew.rst`), the latest
-whole run. Its clone was made from 14caa58 and brought to 9aa8df9 before and
-during the ECO stage; no commit in between changes a file that an earlier
-stage reads, and the record says exactly which stage ran from which commit,
-so it is not a plain clean-checkout run. Its sign-off ends SIGNOFF OPEN, 27
-passed, with one item open in `signoff/pending`: slack. Setup at SS misses by
-39.8 ps (52 endpoints, -0.81 ns) in the coarse setup stage; hold is met at
-every corner, and register clock pin slew, port register skew, slew,
-capacitance, DRC, LVS, IR drop, equivalence, the bench, gatesim, coverage and
-mutants pass. The project's own checks miss utilization (54.3% against 53%
-within 1 point) and the clock goals (`make check-physical`: clk skew 96.5 ps
-against 60, which the ECO's useful skew widens on purpose; latest clock pin
-472.3 ps on aclk against 400, at SS). Release 1.0 (run r08, below) stays the
-release database.
+**Status: not signed off.** Run r14 (`runs/r14_rtl_repair.rst`) is the latest
+whole run and the first on the RTL of 5a6fe5b. Its clone of 5a6fe5b ran `make
+place`, was pulled to 63ad77b for `make views` and to fa3fe0c for `make
+signoff SIGNOFF_FLAGS=--record`; no commit in between changes an input of a
+flow stage. Its sign-off ends SIGNOFF OPEN, 27 passed, with one item open in
+`signoff/pending`: `slack:setup/func/SS`. Setup at SS misses by 65.7 ps (70 of
+29,511 endpoints, -1.57 ns), all in or into the coarse setup stage; hold is met
+at every corner and in both modes, and register clock pin slew, port register
+skew, slew, capacitance, clock-domain crossings, DRC, LVS, IR drop,
+equivalence, the bench, gatesim, coverage, mutants and the goals pass. The
+project's own checks miss utilization (54.9% of the core on the routed
+database, against 53% within 1 point, listed in `signoff/pending`) and the
+clock goals of `make check-physical` (listed there too). Release 1.0 (run r08,
+below) stays the release database.
 
-Run r11 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-d3b38a6, the flow of 624bc13, one ECO pass and no useful skew) ended SIGNOFF
-FAIL, 26 passed: setup at SS -53.7 ps (128 endpoints, -3.0 ns), hold met, and
-register clock pin slew 66.8 ps at TT on 12 pins of one leaf, which r12's ECO
-now upsizes.
+Run r12 (`runs/r12_useful_skew.rst`, flow of 9aa8df9) built the frozen RTL of
+bc93b25 and ended SIGNOFF OPEN, 27 passed, with setup at SS -39.8 ps on 52
+endpoints. Run r13 built the RTL of 3119b5a to the tree stage and was stopped
+in routing (`runs/r13_tree_gates.rst`).
 
 **Best figures.** r12's -39.8 ps is the best setup figure of a whole run
-(r11 -53.7 ps, r10 -59.3 ps). Trial t17 (the useful-skew ECO on trial t16's
+(r14 -65.7 ps on the present RTL, r11 -53.7 ps, r10 -59.3 ps); r14's ECO view
+and extraction parted by 21 to 27 ps a pass, against 14 to 17 ps in r12. Trial t17 (the useful-skew ECO on trial t16's
 routed database, signed off there, not a clean checkout) reads -11.3 ps on 60
 endpoints with hold met and every other item passing but the record item:
 the best figure of any database. Every attempt on setup is recorded: an RTL
@@ -72,29 +68,30 @@ report lines that asked for them.
 
 ## Targets and results
 
-Figures are from run r12 (flow of 9aa8df9) unless the row says otherwise.
-"sign-off" is the `signoff` command's run in r12's `make signoff`; timing is
-extracted. The last column gives run r10's figure where it differs.
+Figures are from run r14 (RTL of 5a6fe5b, flow of r12) unless the row says
+otherwise. "sign-off" is the `signoff` command's run in r14's `make signoff`;
+timing is extracted. The last column gives run r12's figure (frozen RTL)
+where it differs.
 
-| target | specification | measured in r12 | source | r10 |
+| target | specification | measured in r14 | source | r12 |
 |---|---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -39.8 ps, TNS -0.81 ns, 52 of 29,487 endpoints (miss), worst `u_coarse.u_setup.first_a[28]_reg` to `out_triangle[438]_reg`; met at TT (+166.0 ps) and FF | sign-off | -59.3 ps, 489 endpoints |
-| AXI clock | 562.5 MHz, synchronous 2:1 | met, worst +101.9 ps (`s_axi_araddr[5]` into `u_csr`) | sign-off | +199.4 ps |
-| hold | 8 ps uncertainty | met at every corner: +1.3 ps at SS, +0.3 ps at TT, +2.3 ps at FF | sign-off | miss: -10.4 ps at SS, -7.4 ps at TT, -5.2 ps at FF |
-| slew, capacitance | 320 ps at SS | met at every corner, worst slew 279.2 ps at SS | sign-off | 287.7 ps at FF |
-| sustained quad rate | at least 900 permille | 920 permille on the workload scene of 2d26422 with the RTL of 5a6fe5b; r12's 990 was measured on the earlier case, which had no HiZ culls or hazard waits | bench, workload run | 990 (earlier case) |
-| bench | every run passes | 12 of 12 on RTL (with the concurrent and reset_min cases); gatesim 24 of 24 on the synthesized and final netlists | sign-off | same |
-| coverage | 90% of lines and branches, in CI from freeze | passes (99.9% of lines, 99.7% of branches) | sign-off | passes |
-| mutants | 26 of 30, 14 of 20 | at 8335c5c, 27 of 30 and 20 of 20; survivors 0, 9 and 29; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off's `--only lock,design,bench,coverage,mutants -j 4`; `make formal` | 28 of 30 (mutant 29 proved equivalent by the check) and 19 of 20; survivors 0, 9 and 95 |
+| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -65.7 ps, TNS -1.57 ns, 70 of 29,511 endpoints (miss), worst `u_coarse.u_setup.first_b[46]_reg` to `out_triangle[478]_reg`; met at TT (+144.5 ps) and FF (+222.0 ps) | sign-off | -39.8 ps, 52 endpoints |
+| AXI clock | 562.5 MHz, synchronous 2:1 | met; `s_axi_*` inputs +158.9 ps at SS, register-to-register paths between the clocks +270.0 ps or more | `make integration-figures` on r14's final database | +101.9 ps |
+| hold | 8 ps uncertainty | met at every corner: +5.3 ps at SS, +4.5 ps at TT, +4.8 ps at FF (both modes) | sign-off | +1.3, +0.3, +2.3 ps |
+| slew, capacitance | 320 ps at SS | met at every corner, worst slew 284.2 ps at SS | sign-off | 279.2 ps at SS |
+| sustained quad rate | at least 900 permille | 920 permille on the workload scene (16 tiles, 774 triangles, with HiZ culls, kills and hazard waits) | bench, workload run | 990 on the earlier case, which had no HiZ culls or hazard waits |
+| bench | every run passes | 12 of 12 on RTL (the kills run with the kill_stall case, reset_clk with reset_ports, registers with concurrent); gatesim 24 of 24 on the synthesized and final netlists | sign-off | same count |
+| coverage | 90% of lines and branches, in CI from freeze | passes (99.9% of lines, 99.8% of branches) | sign-off | passes |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20; survivors 0, 9 and 29; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off | 28 of 30 and 19 of 20 |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
-| utilization | 53% on the routed database, own check within 1 point | 54.3% (14,129 um2 of cells and 2,762 um2 of macros over 31,120 um2): miss | `make check-physical` | 53.5% |
+| utilization | 53% on the routed database, own check within 1 point | 54.9% (14,201 um2 of cells and 2,762 um2 of macros over 31,120 um2 by sign-off's count): miss, listed | `make check-floorplan` on the final database, sign-off | 54.3% |
 | outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
 | SLVT share | at most 32% of cells | 13.3% of cells | `make check-physical` | 11.6% |
-| cells | about 48,000 planned | 83,095 at synthesis, with 32 register file entries | sign-off | same |
-| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 96.5 ps (SS), 73.9 ps (FF); aclk 65.7 ps (SS); latest clock pin 432.8 ps (clk), 472.3 ps (aclk) at SS: misses (the ECO's useful skew widens clk on purpose) | `make check-physical` | 113.0 ps, 444.3 ps |
-| port register skew | sign-off: within 44 ps of the mean | met, worst 33.6 ps at SS | sign-off | 43.0 ps |
-| register clock pin slew | sign-off: 60 ps at TT | met, 52.7 ps | sign-off | 46.4 ps |
-| hold cells | own report | 8,961 HB1xp67 and HB2xp67, 653.3 um2, 25 on paths with less than 50 ps of setup slack | finishing stage | 8,865 |
+| cells | about 48,000 planned | 83,670 at synthesis (79,555 of logic, 13,760 registers), with 32 register file entries | sign-off | 83,095 |
+| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 87.7 ps (SS); aclk 66.0 ps (SS), set by the scan lockup latch's falling edge (the aclk flops span 405.4 to 415.9 ps); latest clock pin 430.4 ps (clk) and 471.4 ps (aclk) at SS: misses | `make check-physical` | 96.5 ps, 472.3 ps |
+| port register skew | sign-off: within 44 ps of the mean | met, worst 26.4 ps at SS | sign-off | 33.6 ps |
+| register clock pin slew | sign-off: 60 ps at TT | met, 54.6 ps | sign-off | 52.7 ps |
+| hold cells | own report | 9,251 HB1xp67 and HB2xp67, 674.4 um2, 26 on paths with less than 50 ps of setup slack | finishing stage | 8,961 |
 | scan | 16 chains within 5% | 16 chains of 859 to 860 flops; flush passes on all 16 | `make check-floorplan`, `make scan-shift` | same |
 | reset, four-state | no unknown control output | passes | `make four-state` | passes |
 | floorplan, pins, `hiz_region` | own check | all pass | `make check-floorplan` | pass |
@@ -102,18 +99,18 @@ extracted. The last column gives run r10's figure where it differs.
 | DRC | no class beyond a stock block's | none beyond stock rules | sign-off | same |
 | LVS | clean | pass | sign-off | pass |
 | equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | sign-off | pass |
-| power | reported | 115.9 mW at TT with the activity of the workload run on the final netlist | sign-off | 115.5 mW |
+| power | reported | 119.6 mW at TT with the activity of the workload scene on the final netlist (82.0 mW in the register files' estimate, 16.9 mW in the clock network) | sign-off | 115.9 mW (earlier workload case) |
 
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
 their timing is an estimate. `runs/index.rst` lists every run with its record,
-and `runs/signoff.csv` holds the figures of run r12. Every stage runs with
+and `runs/signoff.csv` holds the figures of run r14. Every stage runs with
 8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp). At that
 count a stage repeats its own input exactly, but synthesis names nets
 differently from run to run, so two clean runs place differently (r07 placed
 at +6.9 ps, r08 at +10.8 ps; r09, on the scaled wire estimate, at -7.7 ps,
 and r10, with the same placement inputs in function, at +6.9 ps; r11 at
--12.0 ps and r12 at -19.2 ps). Two
+-12.0 ps, r12 at -19.2 ps, r13 at -27.4 ps and r14 at -42.0 ps). Two
 syntheses of one checkout started side by side also wrote different netlists
 (`runs/r10_region_members.rst`).
 
@@ -136,6 +133,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 | `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database (two passes, `flow/eco_pass.sh`), and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | every stage to the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make integration-figures` | the port, clock-crossing and insertion figures of the integration notes, one corner a session (`CORNER=slow` or `fast`), from the final database |
 | `make formal` | the equivalence proofs of mutants 0 and 29 with their control mutants, about 30 minutes |
 | `make hazard-carry` | the HAZARD_CYCLES carry case, about seven minutes, outside CI |
 
