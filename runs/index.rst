@@ -459,6 +459,5 @@ decap and taps, plus macros.
      - 0
      - 0 from the ECO router, first attempt in both passes; sign-off DRC
        passes
-     - 14,201 + 2,762 (54.9% by sign-off's count; 54.9% by the finishing
-       stage's report)
+     - 14,201 + 2,762 (54.5%, own check; 54.9% by sign-off's count)
      - :doc:`r14_rtl_repair`

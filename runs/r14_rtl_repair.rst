@@ -128,9 +128,25 @@ own checks)::
      - pass
 
 The record item wrote r14's figures to ``runs/signoff.csv`` and compared
-nothing. The own checks' figures are those that ``make check-physical`` and
-``make check-floorplan`` print on the final database, as listed in
-``signoff/pending``.
+nothing. Of the own checks, ``make four-state`` and ``make scan-shift`` (16
+chains of 860 flops on the final netlist) pass. ``make check-floorplan`` on
+the final database passes every item but utilization, which is open under
+its row in ``signoff/pending``::
+
+    OPEN utilization          54.51%: routed cells 14201.5 um2 + macros 2762.1 um2 over core 31120.1 um2, without fill, decap and taps; target 53% +/- 1 point (listed in signoff/pending)
+    PASS hiz_region           all 28369 cells of u_coarse and 4272 joined buffers inside hiz_region; 0 other cells inside, not judged
+
+``make check-physical`` fails five items, so ``make signoff`` ends with an
+error::
+
+    FAIL utilization          54.5% (cells 14201 + macros 2762 um2 over core 31120 um2), target 53% +/- 1 points, routed
+    FAIL skew clk slow        87.7 ps over 13688 registers (342.7 to 430.4 ps), limit 60 ps, extracted
+    FAIL insertion clk slow   latest register clock pin 430.4 ps, mean 380.8 ps, limit 400 ps
+    FAIL skew aclk slow       66.0 ps over 73 registers (405.4 to 471.4 ps), limit 60 ps, extracted
+    FAIL insertion aclk slow  latest register clock pin 471.4 ps, mean 414.6 ps, limit 400 ps
+
+The aclk figures come from the scan lockup latch's falling edge; the aclk
+flops span 405.4 to 415.9 ps.
 
 Open
 ----

@@ -27,9 +27,10 @@ flow stage. Its sign-off ends SIGNOFF OPEN, 27 passed, with one item open in
 at every corner and in both modes, and register clock pin slew, port register
 skew, slew, capacitance, clock-domain crossings, DRC, LVS, IR drop,
 equivalence, the bench, gatesim, coverage, mutants and the goals pass. The
-project's own checks miss utilization (54.9% of the core on the routed
-database, against 53% within 1 point, listed in `signoff/pending`) and the
-clock goals of `make check-physical` (listed there too). Release 1.0 (run r08,
+project's own checks miss utilization (54.51% of the core on the final
+database by `make check-floorplan`, against 53% within 1 point, listed in
+`signoff/pending`) and the clock goals of `make check-physical` (listed there
+too), so `make signoff` exits with an error from `make check-physical`. Release 1.0 (run r08,
 below) stays the release database.
 
 Run r12 (`runs/r12_useful_skew.rst`, flow of 9aa8df9) built the frozen RTL of
@@ -84,17 +85,17 @@ where it differs.
 | coverage | 90% of lines and branches, in CI from freeze | passes (99.9% of lines, 99.8% of branches) | sign-off | passes |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20; survivors 0, 9 and 29; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off | 28 of 30 and 19 of 20 |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
-| utilization | 53% on the routed database, own check within 1 point | 54.9% (14,201 um2 of cells and 2,762 um2 of macros over 31,120 um2 by sign-off's count): miss, listed | `make check-floorplan` on the final database, sign-off | 54.3% |
+| utilization | 53% on the routed database, own check within 1 point | 54.51% (14,201 um2 of cells and 2,762 um2 of macros over 31,120 um2; sign-off counts 54.9%): miss, listed | `make check-floorplan` on the final database, `make check-physical` | 54.3% |
 | outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
-| SLVT share | at most 32% of cells | 13.3% of cells | `make check-physical` | 11.6% |
+| SLVT share | at most 32% of cells | 13.3% of cells | `make check-physical` | same |
 | cells | about 48,000 planned | 83,670 at synthesis (79,555 of logic, 13,760 registers), with 32 register file entries | sign-off | 83,095 |
 | clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 87.7 ps (SS); aclk 66.0 ps (SS), set by the scan lockup latch's falling edge (the aclk flops span 405.4 to 415.9 ps); latest clock pin 430.4 ps (clk) and 471.4 ps (aclk) at SS: misses | `make check-physical` | 96.5 ps, 472.3 ps |
 | port register skew | sign-off: within 44 ps of the mean | met, worst 26.4 ps at SS | sign-off | 33.6 ps |
 | register clock pin slew | sign-off: 60 ps at TT | met, 54.6 ps | sign-off | 52.7 ps |
 | hold cells | own report | 9,251 HB1xp67 and HB2xp67, 674.4 um2, 26 on paths with less than 50 ps of setup slack | finishing stage | 8,961 |
-| scan | 16 chains within 5% | 16 chains of 859 to 860 flops; flush passes on all 16 | `make check-floorplan`, `make scan-shift` | same |
+| scan | 16 chains within 5% | 16 chains of 860 flops; flush passes on all 16 on the final netlist | `make check-floorplan`, `make scan-shift` | 859 to 860 |
 | reset, four-state | no unknown control output | passes | `make four-state` | passes |
-| floorplan, pins, `hiz_region` | own check | all pass | `make check-floorplan` | pass |
+| floorplan, pins, `hiz_region` | own check | every item passes on the final database but utilization (open, listed): all 28,369 cells of u_coarse and 4,272 joined buffers inside `hiz_region` | `make check-floorplan` | pass |
 | IR drop | 2% per rail | VDD 1.36%, VSS 1.42% | sign-off | same |
 | DRC | no class beyond a stock block's | none beyond stock rules | sign-off | same |
 | LVS | clean | pass | sign-off | pass |
@@ -170,7 +171,7 @@ rows and recorded figures only).
 | `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 27 passed; failed: slack, electrical (the release bars turn the two pending rows into failures); the same figures as above |
 
 Open items at release 1.0, with r08's figures (`signoff/pending` now carries
-r12's; in r12 only setup at SS is open in sign-off):
+r14's; in r14 only setup at SS is open in sign-off):
 
 - setup at SS: -123.5 ps in r08 (530 endpoints, -11.3 ns), best -68.6 ps in
   r05; the worst path runs from the coarse walker's take decision
