@@ -126,7 +126,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 |---|---|
 | `make model` | regenerates the bench cases in `tests/cases` from the reference model |
 | `make model-test` | runs the model's own tests |
-| `make bench` | lint-free RTL and the twelve bench runs (with the concurrent and reset_min cases), through `signoff --only lock,design,bench` |
+| `make bench` | lint-free RTL and the twelve bench runs (with the concurrent, reset_min, kill_stall and reset_ports cases inside them), through `signoff --only lock,design,bench` |
 | `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each restarting from its checkpoint in `build/flow` |
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the project's floorplan, region, utilization and scan check on the placed database, or on the one that `FLOORPLAN_DB` names (`make signoff` gives the final database) |
