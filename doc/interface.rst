@@ -266,9 +266,9 @@ The port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data,
 without PROT. It follows the AXI4-Lite handshake rules, and in addition:
 
 * ``s_axi_awready`` and ``s_axi_wready`` are always equal. They rise for one
-  cycle only after ``s_axi_awvalid`` and ``s_axi_wvalid`` have both been high
-  with no write response pending, so AW and W always transfer together at one
-  edge, a cycle or more after both valids rise.
+  cycle at the first ``aclk`` edge at which ``s_axi_awvalid`` and
+  ``s_axi_wvalid`` are both high and no write response is pending, so AW and W
+  transfer together at the next edge.
 * ``s_axi_bvalid`` rises at the edge that accepts the write and stays high
   until ``s_axi_bready``. One write is outstanding at a time.
 * ``s_axi_arready`` is high whenever no read response is pending. ``s_axi_rvalid`` and
@@ -392,7 +392,7 @@ and the others at the first.
      - quad takes its tag (E3)
      - second ``clk`` edge after
    * - QUADS_DROPPED
-     - quad read out of the queue with no lane left, where its history slot
+     - quad with no lane left dropped in the queue, where its history slot
        is made invalid
      - first ``clk`` edge after
    * - KILLS_SENT

@@ -422,17 +422,16 @@ Register interface
 ------------------
 
 AXI4-Lite, 12-bit byte address, 32-bit data, on ``aclk``. AW and W are accepted
-together when both are valid and no write response is pending, and the
-response follows one cycle later. AR is accepted when no read response is
+together, and the response follows one cycle later. AR is accepted when no read response is
 pending, and the data follows one cycle later. Every response is OKAY. Writes to
 read-only or unmapped addresses are ignored, and unmapped reads return 0.
 Address bits 1:0 are ignored, bits that the table does not list read as 0, and
 WSTRB selects the bytes written. A write takes effect at the edge that accepts
 it, and a read accepted at the same edge returns the old value.
-``s_axi_awready`` and ``s_axi_wready`` rise for one cycle only after
-``s_axi_awvalid`` and ``s_axi_wvalid`` have both been high, so AW and W always
-transfer together, and ``s_axi_arready`` is high whenever no read response is
-pending.
+``s_axi_awready`` and ``s_axi_wready`` rise for one cycle at the first ``aclk``
+edge at which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
+response is pending, so AW and W transfer together at the next edge.
+``s_axi_arready`` is high whenever no read response is pending.
 
 .. list-table:: Registers
    :header-rows: 1
