@@ -748,6 +748,81 @@ proc useful_skew {round} {
     }
   }
 }
+# SERIES BUFFERS
+# Each repair stage can put a buffer ahead of a load that already sits behind a buffer, and the loads that
+# made the first buffer useful may move away later. On r14's final database 378 buffers had one load, the
+# input of another buffer, half of them within 1.9 um of it; every one of its 70 failing endpoints at SS
+# had a buffer behind a buffer on its path (82 ps of such stages on average), and the worst path
+# (u_coarse.u_setup.first_b[46]_reg to out_triangle[478]_reg, -65.7 ps) went through five single-load
+# buffers in a row (rebuffer24691 to rebuffer14896, 92 ps). The ECO's setup repair keeps the buffers that
+# it has (see below), so it never removed them. Here a buffer whose only load is another buffer's input
+# within $collapse_distance um is taken out, and its driver drives that buffer directly: the wire to the
+# load is about as long as before, and the stage's delay goes. Buffers on port nets, clock nets, cells
+# kept from the repairs and buffers whose removal would leave hold below the margin stay.
+set collapse_distance 10.0 ;# um from the buffer's output pin to its load's pin
+set collapse_hold_margin 30 ;# ps of hold slack through the buffer's output that must remain before removal
+proc single_buffer_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+proc collapse_series_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] && [single_buffer_load $inst] ne ""} {
+      lappend candidates [$inst getName]
+    }
+  }
+  set removed 0
+  set kept_for_hold 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set load [single_buffer_load $inst]
+    set input [[$inst findITerm A] getNet]
+    if {$load eq "" || $input eq "NULL" || [$input getSigType] in {POWER GROUND CLOCK} || [llength [$input getBTerms]]} {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] -> x1 y1
+    lassign [$load getAvgXY] -> x2 y2
+    if {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu) > $::collapse_distance} {
+      continue
+    }
+    set hold [get_property [sta_pin [$inst findITerm Y]] slack_min]
+    if {$hold eq "" || $hold < $::collapse_hold_margin} {
+      incr kept_for_hold
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    $load connect $input
+    incr removed
+  }
+  utl::report "ECO: [llength $candidates] buffers with one buffer load, $removed removed, $kept_for_hold kept for hold"
+  return $removed
+}
+# The nets that gain a load here are estimated again by the next repair; the line below times them as the
+# timer has them after the change.
+set collapsed [collapse_series_buffers]
+report_eco_step "after series buffer removal"
+
 useful_skew "before setup repair"
 report_eco_step "after useful skew before setup repair"
 
@@ -972,6 +1047,7 @@ puts $report [format "%-34s %10d" "cells new or resized" [dict size $changed]]
 puts $report [format "%-34s %10d" "Vt swaps in place" $swapped]
 puts $report [format "%-34s %10d" "nets rerouted" [dict size $rerouted]]
 puts $report [format "%-34s %10d" "delay cells on scan inputs" $scan_hold_cells]
+puts $report [format "%-34s %10d" "series buffers removed" $collapsed]
 puts $report [format "%-34s %10d" "broadcast nets split" [llength $split_done]]
 puts $report [format "%-34s %10d" "buffers on split nets" $split_buffers]
 puts $report [format "%-34s %10d" "new cells joined to the region" $region_joined]
