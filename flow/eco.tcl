@@ -11,15 +11,18 @@ file mkdir $reports
 # Extraction drops the router's patches from the database, so the session that extracts never writes it. The
 # detailed route has a session of its own so that it can be run again from the same start (see below).
 # PASSES
-# The stage runs twice. The first pass works on the routed database, the second on the first pass's routed
-# result, extracted again: trial t17's pass ended its repair's own view at -1.7 ps, and the extracted result
-# read -11.3 ps, since the nets that a pass changes are timed on the estimate until they are routed.
+# The stage runs three times. The first pass works on the routed database, each later one on the previous
+# pass's routed result, extracted again: trial t17's pass ended its repair's own view at -1.7 ps, and the
+# extracted result read -11.3 ps, since the nets that a pass changes are timed on the estimate until they
+# are routed. Each pass's setup repair also leaves new buffers behind buffers, which only the next pass
+# removes (SERIES BUFFERS below): in run r14 two passes ended at -65.7 ps extracted, and trial t20, one more
+# pass on that result, ended its own view at -13.2 ps.
 set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set eco_input [expr {$eco_pass == 1 ? "6_route" : "6_eco"}]
-set eco_name [expr {$eco_pass == 1 ? "6_eco" : "6_eco2"}]
-set eco_tag [expr {$eco_pass == 1 ? "" : "2"}] ;# in the names of the cells that a pass adds
-# Pass 2 repairs setup to a margin: in trial t18 it ended its own view at -0.4 ps after 36 changes, and its
-# nets too are timed on the estimate until they are routed.
+set eco_input [expr {$eco_pass == 1 ? "6_route" : ($eco_pass == 2 ? "6_eco" : "6_eco[expr {$eco_pass - 1}]")}]
+set eco_name [expr {$eco_pass == 1 ? "6_eco" : "6_eco$eco_pass"}]
+set eco_tag [expr {$eco_pass == 1 ? "" : $eco_pass}] ;# in the names of the cells that a pass adds
+# Passes 2 and 3 repair setup to a margin: in trial t18 pass 2 ended its own view at -0.4 ps after 36
+# changes, and its nets too are timed on the estimate until they are routed.
 set eco_setup_margin [expr {$eco_pass == 1 ? 0 : 5}] ;# ps
 if {$::env(ECO_STEP) eq "route"} {
   read_db $build_dir/${eco_name}_grt.odb
@@ -38,7 +41,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# CHECK (fourth session, pass 2 only)
+# CHECK (fourth session, passes 2 and 3)
 # A pass stands only if its routed result, extracted, is no worse than its input: in trial t18 pass 2 ended
 # its own view at -0.4 ps and its extracted result at -17.0 ps, against -11.3 ps before it, behind buffers
 # that it put on the triangle input's load decision net (timed on the estimate until routed). The session

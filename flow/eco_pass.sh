@@ -1,7 +1,7 @@
 #!/bin/bash
 # One pass of the ECO stage, run by make: flow/eco_pass.sh PASS NAME, with BUILD and OPENROAD_RUN set.
-# Pass 1 works on the routed database (6_route), pass 2 on pass 1's routed result (6_eco); NAME is the pass's
-# database and report name. The first session extracts the input, the second repairs it on those parasitics
+# Pass 1 works on the routed database (6_route), pass 2 on pass 1's routed result (6_eco), pass 3 on pass 2's
+# (6_eco2); NAME is the pass's database and report name. The first session extracts the input, the second repairs it on those parasitics
 # and routes the changes globally, and the third routes them in detail. When the detailed route stops on
 # DRT-1231 (a pin without an access point), the pins that its log names are listed and the third session runs
 # again from the saved global route, freeing every net on their cells; the last of three attempts frees every
@@ -23,7 +23,7 @@ for attempt in $(seq $attempts); do
   log=$BUILD/logs/${name}_route_$attempt.log
   free_all=$([ $attempt = $attempts ] && echo 1 || echo 0)
   if ECO_STEP=route ECO_FREE_ALL=$free_all $OPENROAD_RUN flow/eco.tcl > $log 2>&1; then
-    # Pass 2 stands only if its extracted result is no worse than its input (see flow/eco.tcl, CHECK).
+    # Passes 2 and 3 stand only if their extracted result is no worse than their input (see flow/eco.tcl, CHECK).
     if [ $pass -gt 1 ]; then
       ECO_STEP=check run_logged ${name}_check $OPENROAD_RUN flow/eco.tcl
       grep '^ECO: pass' $BUILD/logs/${name}_check.log

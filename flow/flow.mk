@@ -102,9 +102,9 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route $(BUILD)/5_cts.odb
 	$(call run_logged,6_route,$(OPENROAD_RUN) flow/route.tcl)
 	@cat $(BUILD)/reports/6_global_route.txt $(BUILD)/reports/6_route.txt
 
-eco: $(BUILD)/6_eco2.odb
+eco: $(BUILD)/6_eco3.odb
 
-# Two passes of flow/eco.tcl (see flow/eco_pass.sh): the second works on the first one's routed result.
+# Three passes of flow/eco.tcl (see flow/eco_pass.sh): each later one works on the one before's routed result.
 $(eval $(call stamp,eco,$(BUILD)/stamps/route constraints/func.sdc flow/eco.tcl flow/eco_pass.sh $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM) $(NUM_THREADS)))
 $(BUILD)/6_eco.odb: $(BUILD)/stamps/eco $(BUILD)/6_route.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -114,11 +114,15 @@ $(eval $(call stamp,eco2,$(BUILD)/stamps/eco,$(PLATFORM) $(NUM_THREADS)))
 $(BUILD)/6_eco2.odb: $(BUILD)/stamps/eco2 $(BUILD)/6_eco.odb
 	OPENROAD_RUN="$(OPENROAD_RUN)" flow/eco_pass.sh 2 6_eco2
 
+$(eval $(call stamp,eco3,$(BUILD)/stamps/eco2,$(PLATFORM) $(NUM_THREADS)))
+$(BUILD)/6_eco3.odb: $(BUILD)/stamps/eco3 $(BUILD)/6_eco2.odb
+	OPENROAD_RUN="$(OPENROAD_RUN)" flow/eco_pass.sh 3 6_eco3
+
 finish: $(BUILD)/6_final.gds
 
 # The layout picture is drawn without a display.
-$(eval $(call stamp,finish,$(BUILD)/stamps/eco2 flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
-$(BUILD)/6_final.gds: $(BUILD)/stamps/finish $(BUILD)/6_eco2.odb
+$(eval $(call stamp,finish,$(BUILD)/stamps/eco3 flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
+$(BUILD)/6_final.gds: $(BUILD)/stamps/finish $(BUILD)/6_eco3.odb
 	$(call run_logged,6_finish,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/finish.tcl)
 	@cat $(BUILD)/reports/6_final.txt $(BUILD)/reports/6_final_timing.txt
 
