@@ -461,3 +461,58 @@ decap and taps, plus macros.
        passes
      - 14,201 + 2,762 (54.5%, own check; 54.9% by sign-off's count)
      - :doc:`r14_rtl_repair`
+   * - t20
+     - 1065162, pass named 3 (scratch copy, not committed)
+     - one ECO pass with series buffers removed on r14's final database; not
+       a clean run
+     - -44.1 (own view -13.2)
+     -
+     - +4.2 (FF)
+     -
+     - 0 from the ECO router
+     - 14,308.8 + 2,762
+     - :doc:`r16_series_buffers`
+   * - t21
+     - as t20, with the moves of the view's worst paths' cells recorded
+     - repair session of t20 again; 8 of 489 view endpoints had cells moved
+       more than 5 um by the legalizer
+     - -13.2 (own view)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r16_series_buffers`
+   * - r15
+     - 1065162 from r14's routed database
+     - stopped in ECO pass 2, repeating r16's first two passes
+     - -62.8 (pass 1, extracted)
+     -
+     -
+     -
+     - 0 from the ECO router
+     -
+     - :doc:`r16_series_buffers`
+   * - r16
+     - 7a090fc from r14's routed database (stamps to the route stage
+       unchanged; see record)
+     - whole sign-off; release 1.1
+     - -25.9
+     - -0.27
+     - +5.2 (SS), +4.7 (TT), +1.7 (FF), met at every corner
+     - 0
+     - 0 from the ECO router, first attempt in all three passes; sign-off
+       DRC passes
+     - 14,181 + 2,762 (54.45%, own check; 54.8% by sign-off's count)
+     - :doc:`r16_series_buffers`
+   * - r17
+     - 40da3a7 (branch ``legal``, not merged) from r14's routed database
+     - two ECO passes that repair again after the legalization; stopped while
+       its views were written, not taken
+     - -32.9 (ECO pass 2, extracted)
+     -
+     - -0.6 (FF, flow's extraction)
+     -
+     - 0 from the ECO router
+     - 14,293.8 + 2,762
+     - :doc:`r16_series_buffers`
