@@ -50,7 +50,7 @@ top-left rule are those of the standard 2x pattern, in the coordinates above.
 Adder ranges
 ------------
 
-We size each adder from the extremes of its operands, so that no sum wraps
+Each adder is sized from the extremes of its operands, so that no sum wraps
 before the clamp or the sign test. The operands are:
 
 * A and B from -32,768 to 32,767, and C from -2^31 to 2^31 - 1
@@ -576,8 +576,8 @@ Reset length
 
 Both resets are asynchronous to their clocks. The synchronizer (two flops with
 no reset) delays the low level by two edges and keeps its length, and the
-domain's flops take the synchronized reset at the next edge. We count the
-minimum length in edges of the domain's own clock:
+domain's flops take the synchronized reset at the next edge. The minimum
+length is counted in edges of the domain's own clock:
 
 * 1 edge of margin, because the first edge inside the pulse may sample either
   level
@@ -622,8 +622,8 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The outline is a 2:1 rectangle, long side north, at 53% utilization. We count
-utilization as standard-cell area (without fill and decap) plus macro area over
+The outline is a 2:1 rectangle, long side north, at 53% utilization.
+Utilization counts standard-cell area (without fill and decap) plus macro area over
 core area, on the routed database. The estimate for the first floorplan is:
 
 .. list-table:: Core area estimate
@@ -774,7 +774,8 @@ Most registers sit behind a clock gate. The synthesized netlist has 201 gates
 and 13,288 registers, of which about 11,600 are gated and 1,640 are free. The
 tree builder makes one tree over the gates, in which each gate counts with the
 latency of the tree below it, and one tree over the free registers, whose root
-it delays until the two match. We build on that with these settings and steps:
+it delays until the two match. The flow builds on that with these settings
+and steps:
 
 * Every clock gate with more than 20 registers is split before the tree is
   built. Its registers are bisected along the longer side of their box until
@@ -805,7 +806,7 @@ it delays until the two match. We build on that with these settings and steps:
   mean register latency to that of ``clk``.
 
 Sign-off holds every register on a port path within 5% of the period (44 ps on
-``clk``) of the mean register latency at each corner. Our own check holds the
+``clk``) of the mean register latency at each corner. The project's own check holds the
 skew that OpenSTA reports on each clock to 60 ps and the latest register clock
 pin to 400 ps at each corner. A gate's clock pin arrives ahead of its
 registers by the gate and the tree below it, so a gate enable has less time

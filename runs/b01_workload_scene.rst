@@ -12,8 +12,8 @@ Commit 2d26422 rewrites the case as 16 tiles of a scene with a far
 background, near occluders, meshes of 4- to 12-pixel cells and small
 triangles, in random order. Its composition and the model's counts are given
 in the specification, section Throughput. The RTL is that of run r12
-(unchanged since the RTL freeze). We measured with the sign-off bench check
-from the worktree root:
+(unchanged since the RTL freeze). The measurement used the sign-off bench
+check from the worktree root:
 
 .. code-block:: text
 

@@ -186,7 +186,7 @@ fa3fe0c.
 | `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF OPEN: 27 passed; open: slack; lock passes; record wrote 17 figures to `runs/signoff.csv`. Own checks: four-state, scan shift (16 chains) and the floorplan check pass, the floorplan check with utilization open under its row (54.45%); the physical check fails utilization (54.4%) and clk and aclk skew and insertion at SS, so the target ends with an error |
 | `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 28 passed; failed: slack (the release bars turn the pending row into a failure); record passes, 19 of 19 figures against `runs/signoff.csv`; the same slack figures as above; mutants 27 of 30 (13 set aside; survivors 0, 9 and 29) |
 
-Open items at release 1.1, with r16's figures (each is a row of
+Open items at release 1.1, with r16's figures (the first two are rows of
 `signoff/pending`):
 
 - setup at SS: -25.9 ps on 21 of 29,511 endpoints (-0.27 ns), worst
