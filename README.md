@@ -18,7 +18,7 @@ in the south-east corner, the output queue on the east edge), `hiz_region`
 pin count. Drawn by the `make picture` scripts from r16's final database.*
 
 **Status: not signed off.** Run r16 (`runs/r16_series_buffers.rst`) is the
-latest whole run and the release database (release 1.1, below). It lays out
+latest run through sign-off and the release database (release 1.1, below). It lays out
 the RTL of 5a6fe5b from run r14's routed database, with the ECO stage of
 7a090fc: a clone of 7a090fc got a copy of r14's build folder from synthesis to
 the routed database, whose stamps came out unchanged, and ran `make views` and
@@ -32,8 +32,9 @@ mutants and the goals pass. The project's own checks miss utilization and the
 clock goals of `make check-physical` (both listed in `signoff/pending`), so
 `make signoff` exits with an error from `make check-physical`.
 
-**Best figures.** r16's -25.9 ps is the best setup figure of a whole run
-(r12 -39.8 ps on the frozen RTL, r14 -65.7 ps, r11 -53.7 ps). Two changes to
+**Best figures.** r16's -25.9 ps is the best setup figure of a run whose
+every stage ran from committed files, its stages to the routed database in
+r14's clone (r12 -39.8 ps on the frozen RTL, r14 -65.7 ps, r11 -53.7 ps). Two changes to
 the ECO stage made it: every pass removes buffers whose only load is another
 buffer nearby before its repair (on r14's final database every failing
 endpoint had such a stage on its path, 82 ps on average), and a third pass
