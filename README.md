@@ -144,11 +144,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`.ci/run` passed with an empty HOME in a fresh clone of 7a090fc (the model
-tests, the bench, coverage and mutant items, four-state, placement at -50.7 ps,
-`signoff --early`, the floorplan check with utilization at 54.18%, open under
-its row, and the scan shift on the placed database). The commits after it
-change documents, records and `signoff/pending` only.
+`.ci/run` passed with an empty HOME in fresh clones of 7a090fc and of ae29b8f
+(release 1.1): the model tests, the bench, coverage and mutant items,
+four-state, placement (-50.7 and -47.5 ps), `signoff --early`, the floorplan
+check with utilization at 54.18% and 54.23%, open under its row, and the scan
+shift on the placed database. The commits after ae29b8f change documents
+only.
 
 ## Documents
 
