@@ -5,7 +5,7 @@ set reports $build_dir/reports
 set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 file mkdir $reports
 
-read_db $build_dir/6_eco3.odb
+read_db $build_dir/6_recover.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -86,7 +86,7 @@ BACKEND_SETTINGS := flow/backend_settings.tcl
 VIEWS ?= build/views
 export VIEWS
 
-.PHONY: cts route eco finish views
+.PHONY: cts route eco recover finish views
 
 cts: $(BUILD)/5_cts.odb
 
@@ -118,11 +118,19 @@ $(eval $(call stamp,eco3,$(BUILD)/stamps/eco2,$(PLATFORM) $(NUM_THREADS)))
 $(BUILD)/6_eco3.odb: $(BUILD)/stamps/eco3 $(BUILD)/6_eco2.odb
 	OPENROAD_RUN="$(OPENROAD_RUN)" flow/eco_pass.sh 3 6_eco3
 
+recover: $(BUILD)/6_recover.odb
+
+# Area recovery and latch clocks on the ECO stage's routed result (see flow/recover.sh).
+$(eval $(call stamp,recover,$(BUILD)/stamps/eco3 constraints/func.sdc flow/recover.tcl flow/recover.sh $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM) $(NUM_THREADS)))
+$(BUILD)/6_recover.odb: $(BUILD)/stamps/recover $(BUILD)/6_eco3.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	OPENROAD_RUN="$(OPENROAD_RUN)" flow/recover.sh
+
 finish: $(BUILD)/6_final.gds
 
 # The layout picture is drawn without a display.
-$(eval $(call stamp,finish,$(BUILD)/stamps/eco3 flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
-$(BUILD)/6_final.gds: $(BUILD)/stamps/finish $(BUILD)/6_eco3.odb
+$(eval $(call stamp,finish,$(BUILD)/stamps/recover flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS),$(PLATFORM)))
+$(BUILD)/6_final.gds: $(BUILD)/stamps/finish $(BUILD)/6_recover.odb
 	$(call run_logged,6_finish,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/finish.tcl)
 	@cat $(BUILD)/reports/6_final.txt $(BUILD)/reports/6_final_timing.txt
 
