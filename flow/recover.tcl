@@ -483,9 +483,9 @@ report_step "after delay cell removal"
 # Setup repair sizes cells up on its own view of the worst paths, and many of them keep slack to spare once
 # routed. With scan_en low, each logic cell whose output has $recover_setup_margin ps of setup slack or more at
 # SS tries the smaller cells of its kind at the same threshold voltage, smallest first, and keeps the first
-# under which its output keeps that margin, its output slew stays within the electrical margin, and no driver
-# of its inputs drops below the margin. Registers, clock gates, latches, delay cells, tie cells and every cell
-# on a clock net keep their size.
+# under which its output keeps that margin, its output slew stays within the electrical margin, and no output
+# of its input drivers or of its loads loses slack under the margin. Registers, clock gates, latches, delay
+# cells, tie cells and every cell on a clock net keep their size.
 set recover_setup_margin 40 ;# ps of setup slack at SS that a downsized cell's output keeps
 set recover_slew_limit [expr {320 * (1.0 - $slew_margin / 100.0)}] ;# ps, the cells' max_transition less the margin
 proc cell_kind {master_name} {
@@ -545,23 +545,40 @@ proc output_iterm {inst} {
 proc lib_cell {master_name} {
   return [lindex [get_lib_cells */$master_name] 0]
 }
-# The drivers of a cell's inputs, with their setup slack: a smaller cell can have a larger input pin.
-proc input_drivers {inst} {
+# The outputs of the drivers of a cell's inputs and of the cells that it drives, with their setup slack. A
+# smaller cell can have a larger input pin, and its slower output slew reaches the outputs of its loads through
+# their other inputs' paths too, since the timer carries the worst slew of every arc.
+proc neighbour_outputs {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      set pin [sta_pin $driver]
-      dict set found $pin [get_property $pin slack_max]
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set pin [sta_pin $driver]
+        dict set found $pin [get_property $pin slack_max]
+      }
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      foreach other [[$load getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set pin [sta_pin $other]
+          dict set found $pin [get_property $pin slack_max]
+        }
+      }
     }
   }
   return $found
 }
-proc drivers_hold {drivers} {
-  dict for {pin slack} $drivers {
+proc neighbours_hold {neighbours} {
+  dict for {pin slack} $neighbours {
     set now [get_property $pin slack_max]
     if {$slack ne "" && $now ne "" && $now < $slack && $now < $::recover_setup_margin} {
       return 0
@@ -590,7 +607,7 @@ foreach entry [lsort -real -decreasing -index 0 $sizing] {
   set inst [$block findInst [lindex $entry 1]]
   set original [$inst getMaster]
   set cell [get_cells -of_objects [sta_pin [output_iterm $inst]]]
-  set drivers [input_drivers $inst]
+  set neighbours [neighbour_outputs $inst]
   set kept ""
   foreach candidate [smaller_masters $original] {
     replace_cell $cell [lib_cell $candidate]
@@ -598,7 +615,7 @@ foreach entry [lsort -real -decreasing -index 0 $sizing] {
     set slack [get_property $pin slack_max]
     set slew [get_property $pin slew_max]
     if {$slack ne "" && $slack >= $recover_setup_margin && $slew ne "" && $slew <= $recover_slew_limit && \
-        [drivers_hold $drivers]} {
+        [neighbours_hold $neighbours]} {
       set kept $candidate
       break
     }
