@@ -98,9 +98,9 @@ in the testbench (``workload``, ``stalls``, ``hazards``, ``kills``, ``tiles``,
        cells and macros without fill, decap and taps. On the final database
        (``make signoff``) it counts the routed cells. On the placed database
        (CI) it adds to the placed cells the share that the tree, hold,
-       repair and ECO stages added to them in run r12. A miss listed in
-       ``signoff/pending`` (``check_floorplan.utilization``) prints OPEN and
-       lets the check pass, and an unlisted one fails. The physical check
+       repair, ECO and recovery stages added to them in run r19. A miss
+       listed in ``signoff/pending`` as ``check_floorplan.ITEM`` prints OPEN
+       and lets the check pass, and an unlisted one fails. The physical check
        measures the final database the same way.
    * - 9
      - With ``quad_ready`` registered, the output stage sees a transfer a cycle

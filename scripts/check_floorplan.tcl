@@ -3,10 +3,10 @@ source flow/layout_settings.tcl
 # TARGETS
 set planned_utilization 0.53
 set utilization_tolerance 0.01 ;# of the core
-# The tree, hold, repair and ECO stages add cells after placement, so a placed database is judged with this
-# share of its cell area added. Run r12, taps left out: 12,517.7 um2 placed (49.5% of the core with taps by
-# the placement report) and 14,129.3 um2 routed, 12.9% more.
-set later_cell_share 0.129
+# The tree, hold, repair, ECO and recovery stages add cells after placement, so a placed database is judged
+# with this share of its cell area added. Run r19, taps left out: 12,509.2 um2 placed and 13,889.3 um2 routed,
+# 11.0% more.
+set later_cell_share 0.110
 set planned_aspect 2.0
 set planned_macros 10
 set planned_chains 16
