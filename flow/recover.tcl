@@ -436,6 +436,7 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
   set master [$inst getMaster]
   set cell_name [$inst getName]
   set location [$inst getLocation]
+  set orient [$inst getOrient]
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
   set output_name [$output_net getName]
@@ -459,7 +460,8 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
     set delay_area [expr {$delay_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     continue
   }
-  # Undone: the cell comes back at its place, and both nets are routed again.
+  # Undone: the cell comes back at its place and in its orientation, which sets its supply rails, and both
+  # nets are routed again.
   set inst [odb::dbInst_create $block $master $cell_name]
   set output_net [odb::dbNet_create $block $output_name]
   foreach load $loads {
@@ -468,6 +470,7 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
   }
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
+  $inst setOrient $orient
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   est::estimate_parasitic_net [sta_net $input_net]
@@ -684,6 +687,36 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# A cell whose orientation does not match its row has its supply pins on the wrong rails, and neither the
+# legalizer nor check_placement reports it.
+proc row_orientations {block} {
+  set rows {}
+  foreach row [$block getRows] {
+    dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  return $rows
+}
+proc misoriented {block names} {
+  set rows [row_orientations $block]
+  set wrong {}
+  foreach cell_name $names {
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set y [lindex [$inst getLocation] 1]
+    set flipped [expr {[$inst getOrient] in {MX R180}}]
+    if {![dict exists $rows $y] || $flipped != ([dict get $rows $y] eq "MX")} {
+      lappend wrong $cell_name
+    }
+  }
+  return $wrong
+}
+set wrong [misoriented $block [dict keys $changed]]
+if {[llength $wrong]} {
+  error "Recovery: [llength $wrong] changed cells off their rows' orientation: [lrange $wrong 0 9]"
+}
 set moved 0
 foreach cell_name [dict keys $changed] {
   set inst [$block findInst $cell_name]
