@@ -258,7 +258,7 @@ proc signal_net {net} {
 global_route -start_incremental
 
 # LATCH CLOCKS
-# A lockup latch closes on the falling clock edge, and through ASAP7's clock buffers at SS the falling edge
+# A lockup latch opens on the falling clock edge, and through ASAP7's clock buffers at SS the falling edge
 # arrives about 65 ps later than the rising one, so a latch on a leaf net would set its clock's skew and latest
 # pin alone. Each latch whose clock pin arrives later than every flop of its clock at SS therefore takes its
 # clock from the input net of its leaf buffer. The move stands if the latch's arrival comes earlier and hold at
