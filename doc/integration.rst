@@ -2,7 +2,7 @@ gunwale-hsr integration notes
 =============================
 
 ``gunwale_hsr`` is one flat hard block, placed once in each shader core. It is
-a 2:1 rectangle, long side north. In run r16 the die is 253.80 x 129.06 um
+a 2:1 rectangle, long side north. In run r20 the die is 253.80 x 129.06 um
 (32,755 um2) around a core of 249.48 x 124.74 um, and the LEF of the run that
 is handed off gives the exact outline. The north edge carries the triangle,
 quad and kill ports and should face the core's setup and launch logic. The
@@ -10,14 +10,13 @@ west edge carries the register port, the clocks, the resets and scan. The south
 and east edges have no pins. The ports and their behaviour are specified in
 gunwale-hsr interface.
 
-The figures in these notes come from run r16, the layout of the RTL of
-5a6fe5b that release 1.1 hands off: run r14's database to the routed stage,
-then the ECO stage, finishing and views of commit 7a090fc. Its final database
-is not signed off. Sign-off ends SIGNOFF OPEN: setup at SS misses by 25.9 ps
-on 21 of 29,511 endpoints (0.27 ns in all), all into the coarse setup stage
-(worst ``u_tri_in.main_data[291]_reg`` to
+The figures in these notes come from run r20, the layout of the RTL of
+5a6fe5b that release 1.2 hands off, made by the flow of commit 3de45ee. Its
+final database is not signed off. Sign-off ends SIGNOFF OPEN: setup at SS
+misses by 26.8 ps on 23 of 29,511 endpoints (0.29 ns in all), all into the
+coarse setup stage (worst ``u_tri_in.main_data[291]_reg`` to
 ``u_coarse.u_setup.first_plane[31]_reg``). Slew is within the 320 ps limit at
-every corner (271.6 ps at worst, at SS), and hold, port register skew,
+every corner (316.4 ps at worst, at SS), and hold, port register skew,
 register clock pin slew, IR drop, DRC, LVS and equivalence pass.
 
 The outline, clock and slack figures are printed by ``make
@@ -71,7 +70,7 @@ database.
        Arcs are tables over output load, at the input slew of the
        ``BUFx2_ASAP7_75t_L`` driver. The library comment names every port
        whose arcs start or end at a register file, and so rest on its
-       typical-only model. In run r16 there is none.
+       typical-only model. In run r20 there is none.
    * - netlist
      - ``gunwale_hsr.v``
      - ``write_verilog`` on the final database, without fillers, with the
@@ -105,9 +104,9 @@ ports included, so the tables below come from ``make integration-figures``
 instead.
 
 In ``shift`` OpenSTA passes no rising edge through a clock gate whose test
-enable is held at 1, so the ``shift`` sessions see only the 2,072 ``clk``
-registers that no gate clocks. The ``shift`` SDCs therefore count their budgets
-from one of those registers (``u_zs.clear_flags[802]_reg`` at SS), where
+enable is held at 1, so the ``shift`` sessions see only the ``clk`` registers
+that no gate clocks. The ``shift`` SDCs therefore count their budgets from one
+of those registers (``u_tri_in.main_tile[2]_reg`` at SS in run r20), where
 sign-off, which times the gated registers too, takes the register nearest the
 mean of all of them. The ``shift`` slack reports leave the gated
 registers out, so sign-off's ``shift`` figures are the ones to use.
@@ -137,7 +136,7 @@ with no exception between them, and a path between the two domains gets one
 ``clk`` period. The block builds both trees inside, and pads the ``aclk`` tree
 at its port so that both clocks reach their registers at about the same time.
 
-.. list-table:: Insertion delay to the register clock pins, run r16, extracted
+.. list-table:: Insertion delay to the register clock pins, run r20, extracted
    :header-rows: 1
 
    * - clock
@@ -147,38 +146,40 @@ at its port so that both clocks reach their registers at about the same time.
      - latest (ps)
    * - ``clk``
      - SS
-     - 381.2
-     - 341.8
-     - 426.6
+     - 382.1
+     - 342.5
+     - 427.5
    * - ``clk``
      - FF
-     - 228.3
-     - 204.5
-     - 253.8
+     - 228.9
+     - 205.1
+     - 254.4
    * - ``aclk``
      - SS
-     - 414.5
-     - 405.3
-     - 471.3
+     - 414.3
+     - 405.7
+     - 449.7
    * - ``aclk``
      - FF
-     - 242.6
-     - 237.5
-     - 245.8
+     - 242.5
+     - 233.8
+     - 244.3
 
-The figures are those of ``make integration-figures`` on run r16, and ``make
+The figures are those of ``make integration-figures`` on run r20, and ``make
 check-physical``, which judges them, reads the same from its own extraction.
 The means are the arrivals that sign-off counts the port budgets from. The
-``clk`` spread misses the block's own skew goal of 60 ps at SS (84.8 ps) and
-meets it at FF (49.3 ps). The ``aclk`` spread misses it at SS (66.0 ps) and
-meets it at FF (8.3 ps). The latest pin of both clocks is over the 400 ps
-insertion goal at SS. These are open items of the physical check.
+``clk`` spread misses the block's own skew goal of 60 ps at SS (85.0 ps) and
+meets it at FF (49.3 ps). The ``aclk`` spread meets it at SS (44.0 ps) and at
+FF (10.5 ps). The latest pin of both clocks is over the 400 ps insertion goal
+at SS. These are open items of the physical check.
 
-The latest ``aclk`` pin at SS is that of the scan lockup latch
-(``scan_lockup_0``), which opens on the falling edge, and the tree passes a
-fall more slowly than a rise at SS. The ``aclk`` mean is 33.3 ps later than
-the ``clk`` mean at SS and 14.3 ps later at FF, which the hold slack from
-``clk`` to ``aclk`` below reflects.
+The scan lockup latch (``scan_lockup_0``) opens on the falling edge, and the
+tree passes a fall more slowly than a rise at SS. The latch therefore takes
+its ``aclk`` from the input net of its leaf buffer, one level above the leaf.
+It is the latest ``aclk`` pin at SS (449.7 ps) and so sets the ``aclk`` spread
+there (44.0 ps). At FF it is the earliest ``aclk`` pin (233.8 ps). The
+``aclk`` mean is 32.2 ps later than the ``clk`` mean at SS and 13.6 ps later
+at FF, which the hold slack from ``clk`` to ``aclk`` below reflects.
 
 The Liberty views carry the tree as minimum and maximum clock-tree-path arcs on
 ``clk`` and ``aclk``. The minimum (236 ps on ``clk`` at SS) lies below the
@@ -186,13 +187,13 @@ earliest register because it also counts clock pins that are clocked ahead of
 the registers, such as those of the clock gates.
 
 Skew between the two clock pins at the top is taken from the
-register-to-register paths between the domains. In run r16 the worst hold
-slack from ``clk`` to ``aclk`` registers is 6.0 ps at FF (a counter into
-``u_csr.s_axi_rdata[17]_reg``), and from ``aclk`` to ``clk`` registers 36.7 ps
-at FF. Setup between the domains has at least 272.6 ps of slack at SS, from
-``aclk`` to ``clk``, and 445.2 ps from ``clk`` to ``aclk``. At the pins
-``aclk`` may therefore lag ``clk`` by at most 6.0 ps and lead it by at most
-36.7 ps.
+register-to-register paths between the domains. In run r20 the worst hold
+slack from ``clk`` to ``aclk`` registers is 6.5 ps at FF (a counter into
+``u_csr.s_axi_rdata[17]_reg``), and from ``aclk`` to ``clk`` registers 19.5 ps
+at FF. Setup between the domains has at least 248.5 ps of slack at SS, from
+``aclk`` to ``clk``, and 440.5 ps from ``clk`` to ``aclk``. At the pins
+``aclk`` may therefore lag ``clk`` by at most 6.5 ps and lead it by at most
+19.5 ps.
 
 Resets
 ------
@@ -263,10 +264,10 @@ The budgets are the delays outside the block, counted from the mean clock
 arrival at the block's registers, with every input driven by
 ``BUFx2_ASAP7_75t_L`` and every output driving 5 fF. They are those of the
 ``func`` constraints and of the sign-off limits. The smallest delay is 0 on
-every port. The slack is that of run r16, setup at SS and hold at the worse of
+every port. The slack is that of run r20, setup at SS and hold at the worse of
 SS and FF (FF on every row).
 
-.. list-table:: Port budgets in ``func`` and slack in run r16
+.. list-table:: Port budgets in ``func`` and slack in run r20
    :header-rows: 1
 
    * - ports
@@ -279,63 +280,63 @@ SS and FF (FF on every row).
      - ``clk``
      - 355
      -
-     - 92.8
-     - 10.9
+     - 58.3
+     - 9.1
    * - ``tri_ready``
      - ``clk``
      -
      - 355
-     - 185.6
-     - 62.9
+     - 183.0
+     - 64.5
    * - ``quad_ready``
      - ``clk``
      - 400
      -
-     - 10.5
-     - 20.2
+     - 11.1
+     - 18.8
    * - ``quad_valid``, ``quad_data``
      - ``clk``
      -
      - 400
-     - 128.7
-     - 40.8
+     - 72.3
+     - 42.3
    * - ``kill_*``
      - ``clk``
      -
      - 400
-     - 108.9
-     - 46.6
+     - 47.0
+     - 48.0
    * - ``s_axi_*`` inputs
      - ``aclk``
      - 900
      -
-     - 157.9
-     - 8.0
+     - 155.5
+     - 8.1
    * - ``s_axi_*`` outputs
      - ``aclk``
      -
      - 900
-     - 534.5
-     - 44.5
+     - 460.7
+     - 44.6
    * - ``scan_in``
      - ``clk``
      - 400
      -
-     - 194.3
-     - 28.4
+     - 130.9
+     - 19.6
    * - ``scan_out``
      - ``clk``
      -
      - 400
-     - 163.7
-     - 41.9
+     - 116.1
+     - 43.5
 
-Every port group of run r16 has positive slack at both corners. The smallest
-margins are setup on ``quad_ready`` at SS (10.5 ps, into the quad queue's
+Every port group of run r20 has positive slack at both corners. The smallest
+margins are setup on ``quad_ready`` at SS (11.1 ps, into the quad queue's
 ``u_out_queue.prefetch_count[2]_reg``), and hold on the register inputs
-(8.0 ps) and the triangle inputs (10.9 ps) at FF. In ``shift`` the scan ports
+(8.1 ps) and the triangle inputs (9.1 ps) at FF. In ``shift`` the scan ports
 have 2,000 ps each way and the other budgets stay as above. Sign-off finds
-hold met in ``shift`` at every corner (+1.7 ps at worst, at FF).
+hold met in ``shift`` at every corner (+1.8 ps at worst, at FF).
 
 A stronger load or a weaker driver takes time from the block's side.
 ``quad_ready`` goes straight into the load enable of the quad output register,
@@ -355,7 +356,7 @@ x on the north edge and y on the west edge.
 
 The tables below are the pin list that ``make views`` writes
 (``gunwale_hsr_pins.rst``, by ``flow/views_pins.tcl``), here from the final
-database of run r16. They are generated.
+database of run r20. They are generated.
 
 .. csv-table:: Signal pins
    :header: edge, pins, layer, count, first (um), last (um)
@@ -416,7 +417,7 @@ The limit on static IR drop inside the block is 2% of the supply on each rail
 macro, an estimate, because the register files have no power model beyond a
 typical Liberty view. Sign-off adds these 2 mW to what that Liberty gives for
 the workload, and its drop rests on the sum: 82.0 mW for the ten macros in
-run r16, about 8.2 mW a macro. Run r16 reads 1.36% on VDD and 1.42% on VSS,
+run r20, about 8.2 mW a macro. Run r20 reads 1.36% on VDD and 1.42% on VSS,
 both at the output queue's macro. The block is the only level of this project, so it takes
 the whole 2%. The drop in the core's grid down to the M9 pins comes on top and
 must be budgeted by the integrator.
@@ -430,8 +431,8 @@ activity is taken over the whole run, idle start and end included. The
 configuration names no power corner, so the figure is computed at sign-off's
 default, the typical corner (TT, 0.70 V, 25 C), with the extracted parasitics
 and the ``func`` drivers and loads. Glitch power is not counted. The IR-drop
-check uses this figure. Run r16 reads 119.5 mW: 82.0 mW in the register files'
-estimate and 37.5 mW in the standard cells, of which 16.8 mW is in the clock
+check uses this figure. Run r20 reads 119.4 mW: 82.0 mW in the register files'
+estimate and 37.4 mW in the standard cells, of which 16.8 mW is in the clock
 network.
 
 Scan
@@ -443,10 +444,10 @@ functional operation. In ``shift`` both clocks run at 10 ns (100 MHz), and the
 clock gates pass the clock. A chain that holds ``aclk`` flops starts with them
 and enters the ``clk`` flops through a lockup latch.
 
-In run r16 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
+In run r20 chain 0 holds the 72 ``aclk`` flops, the lockup latch and 788 ``clk``
 flops, and chains 1 to 15 hold 860 flops each. A scan flop passes its scan
 input to QN inverted, so a chain with an odd number of flops inverts. Every
-chain of run r16 holds an even number, so no chain inverts. The scan report of
+chain of run r20 holds an even number, so no chain inverts. The scan report of
 the final run (``reports/scan_chains.txt`` in the build folder) gives each
 chain's order.
 
@@ -459,6 +460,6 @@ derate the macros by 10% at both corners. Timing through the macros, the hold
 buffers on their inputs and the macros' power are therefore estimates, and the
 memory's views must replace the model before the block's timing can be taken
 as final. No port has its first or last register in a register file, so the
-port arcs of run r16's Liberty views rest on the kit's cells alone, and each
+port arcs of run r20's Liberty views rest on the kit's cells alone, and each
 view says so in its library comment. The block's internal slack does rest on
 the macro model.

@@ -516,3 +516,45 @@ decap and taps, plus macros.
      - 0 from the ECO router
      - 14,293.8 + 2,762
      - :doc:`r16_series_buffers`
+   * - t22
+     - f9e1ab2 (scratch folder) on r16's ECO result
+     - recovery stage alone, its four sessions; not a clean run
+     - -29.6
+     - -0.3
+     - +5.2 (SS), +1.7 (FF)
+     -
+     - 0 from the recovery's router
+     - 13,882.9 + 2,762 (53.49%)
+     - :doc:`r20_recovery`
+   * - r18
+     - f9e1ab2 from r16's build folder (stamps to the ECO stage unchanged)
+     - recovery stage as t22, line for line; stopped during sign-off
+     - -29.6
+     - -0.3
+     - +5.2 (SS), +1.7 (FF)
+     -
+     - 0 from the recovery's router
+     - 13,882.9 + 2,762 (53.49%)
+     - :doc:`r20_recovery`
+   * - r19
+     - c1ad49c from r16's build folder (stamps to the ECO stage unchanged)
+     - sign-off; failed the power grid, LVS, routing and IR items on 12
+       restored delay cells in the wrong orientation; stopped
+     - -26.8
+     - -0.29
+     - +5.2 (SS), +1.8 (FF)
+     -
+     - 0 from the recovery's router; sign-off routing finds a VDD to VSS
+       short on M1
+     - 13,889.3 + 2,762 (53.51%)
+     - :doc:`r20_recovery`
+   * - r20
+     - 3de45ee from r16's build folder (stamps to the ECO stage unchanged)
+     - whole sign-off; release 1.2
+     - -26.8
+     - -0.29
+     - +5.2 (SS), +5.1 (TT), +1.8 (FF), met at every corner
+     - 0
+     - 0 from the recovery's router, first attempt; sign-off DRC passes
+     - 13,889 + 2,762 (53.51%, own check)
+     - :doc:`r20_recovery`

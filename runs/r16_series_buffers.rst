@@ -4,7 +4,8 @@ r16: the ECO with series buffers removed, three passes, on r14's routed database
 Run r16 lays out the RTL of 5a6fe5b again from run r14's routed database
 (:doc:`r14_rtl_repair`), with the ECO stage of 7a090fc: series buffers
 removed ahead of each pass's repair (1065162) and a third pass (7a090fc). Its
-final database is the release database.
+final database is that of release 1.1, which release 1.2 (run r20,
+:doc:`r20_recovery`) supersedes.
 
 How it was made
 ---------------

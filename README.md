@@ -9,53 +9,43 @@ the survivors to shader launch one quad per cycle. It is one flat ASAP7 block,
 `gunwale_hsr`, with ten two-port SRAM macros, built for 1.125 GHz at SS
 (0.63 V, 100 C).
 
-![Floorplan of run r16](doc/images/layout.png)
+![Floorplan of run r20](doc/images/layout.png)
 
-*Run r16: standard cells in blue, the ten SRAM macros in orange (eight depth
+*Run r20: standard cells in blue, the ten SRAM macros in orange (eight depth
 and stencil banks in four facing pairs on the south edge, the scoreboard tags
 in the south-east corner, the output queue on the east edge), `hiz_region`
 (u_coarse) outlined in red under the triangle pins, and each pin group with its
-pin count. Drawn by the `make picture` scripts from r16's final database.*
+pin count. Drawn by the `make picture` scripts from r20's final database.*
 
-**Status: not signed off.** Run r16 (`runs/r16_series_buffers.rst`) is the
-latest run through sign-off and the release database (release 1.1, below). It lays out
-the RTL of 5a6fe5b from run r14's routed database, with the ECO stage of
-7a090fc: a clone of 7a090fc got a copy of r14's build folder from synthesis to
-the routed database, whose stamps came out unchanged, and ran `make views` and
-`make signoff SIGNOFF_FLAGS=--record`. Its sign-off ends SIGNOFF OPEN, 27
-passed, with one item open in `signoff/pending`: `slack:setup/func/SS`. Setup
-at SS misses by 25.9 ps (21 of 29,511 endpoints, -0.27 ns), all into the
-coarse setup stage; hold is met at every corner and in both modes, and
-register clock pin slew, port register skew, slew, capacitance, clock-domain
-crossings, DRC, LVS, IR drop, equivalence, the bench, gatesim, coverage,
-mutants and the goals pass. The project's own checks miss utilization and the
-clock goals of `make check-physical` (both listed in `signoff/pending`), so
-`make signoff` exits with an error from `make check-physical`.
+**Status: not signed off.** Run r20 (`runs/r20_recovery.rst`) is the latest
+run through sign-off and the release database (release 1.2, below). It lays
+out the RTL of 5a6fe5b with the flow of 3de45ee: a clone of 3de45ee got run
+r16's build folder from synthesis to the ECO stage's third pass, whose stamps
+came out unchanged, and ran `make signoff SIGNOFF_FLAGS=--record` from the
+recovery stage on. Its sign-off ends SIGNOFF OPEN, 27 passed, with one item open in
+`signoff/pending`: `slack:setup/func/SS`. Setup at SS misses by 26.8 ps (23 of
+29,511 endpoints, -0.29 ns), all into the coarse setup stage; hold is met at every corner and in both modes, and register clock
+pin slew, port register skew, slew, capacitance, clock-domain crossings, DRC,
+LVS, IR drop, equivalence, the bench, gatesim, coverage, mutants and the goals
+pass. Of the project's own checks, `make check-physical` still misses the clock
+goals (clk skew and the latest clock pin of both clocks at SS, listed in
+`signoff/pending`), so `make signoff` exits with an error from it.
 
-**Best figures.** r16's -25.9 ps is the best setup figure of a run whose
-every stage ran from committed files, its stages to the routed database in
-r14's clone (r12 -39.8 ps on the frozen RTL, r14 -65.7 ps, r11 -53.7 ps). Two changes to
-the ECO stage made it: every pass removes buffers whose only load is another
-buffer nearby before its repair (on r14's final database every failing
-endpoint had such a stage on its path, 82 ps on average), and a third pass
-works on the second one's routed result. Trial t17 (the useful-skew ECO on
-trial t16's routed database, signed off there, not a clean checkout) reads
--11.3 ps on the frozen RTL, the best figure of any database. Every attempt on
-setup is recorded: an RTL change in the coarse setup stage that placed at
--83.1 ps and was taken back, and a comparison of synthesis settings
-(`runs/t06_setup_trials.rst`); placement against 80 ps of extra uncertainty
-(`runs/r06_placement_allowance.rst`); the clean-checkout runs r07 and r08
-(`runs/r07_clean_checkout.rst`, `runs/r08_clean_release.rst`); the wire
-estimate scaled to extraction with an ECO stage that sees the wires it
-changes (`runs/r09_wire_estimate.rst`); repair buffers kept inside u_coarse's
-region and broadcast nets on failing paths split on extracted parasitics
-(`runs/r10_region_members.rst`); useful skew with two ECO passes
-(`runs/r12_useful_skew.rst`); and the series buffers, the third pass and a
-repair after legalization that was not taken (`runs/r16_series_buffers.rst`).
-The ECO's own view and extraction still part by up to 30 ps in a pass, either
-way (r16's pass 1 read 29.7 ps worse extracted, pass 2 9.3 ps better), since
-the nets that a repair changes are timed on the Steiner estimate and the
-legalizer then moves some new buffers by up to 25 um (trial t21).
+**Best figures.** The best setup figure of a run whose every stage ran from
+committed files is r16's -25.9 ps (r20 -26.8 ps, r12 -39.8 ps on the
+frozen RTL); trial t17 reads -11.3 ps on the frozen RTL, on a database that was
+not built from a clean checkout. The recovery stage of r20 takes back what the
+repairs had spent on estimated parasitics once the block is routed: 439 hold
+delay cells and 2,340 downsized cells, 292 um2 in all, which brings
+utilization from 54.45% to 53.51%. It also clocks the scan lockup latch from
+the level above its leaf, since its falling edge arrived 65.9 ps after the
+rising one at SS, which brings aclk skew at SS from 66.0 to 44.0 ps.
+Every attempt on setup is recorded in `runs/` (the RTL, placement, wire
+estimate, ECO, region, useful-skew, tree, series-buffer, legalization and
+recovery runs, indexed in `runs/index.rst`). The ECO's own view and
+extraction still part by up to 30 ps in a pass, since the nets that a repair
+changes are timed on the Steiner estimate and the legalizer then moves some
+new buffers by up to 25 um (`runs/r16_series_buffers.rst`).
 
 **RTL freeze.** The RTL was frozen at commit bc93b25. An RTL change from there
 needs a reason from a report, a review or a failing test, and two have been
@@ -69,51 +59,51 @@ report lines that asked for them.
 
 ## Targets and results
 
-Figures are from run r16 (RTL of 5a6fe5b, r14's layout to the routed
-database, ECO stage of 7a090fc) unless the row says otherwise. "sign-off" is
-the `signoff` command's run in r16's `make signoff`; timing is extracted. The
-last column gives run r14's figure (the same RTL, the ECO stage of r12) where
-it differs.
+Figures are from run r20 (RTL of 5a6fe5b, r16's layout through the ECO
+stage, recovery stage of 3de45ee) unless the row says otherwise. "sign-off" is
+the `signoff` command's run in r20's `make signoff`; timing is extracted. The
+last column gives run r16's figure (the same layout before the recovery stage)
+where it differs.
 
-| target | specification | measured in r16 | source | r14 |
+| target | specification | measured in r20 | source | r16 |
 |---|---|---|---|---|
-| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -25.9 ps, TNS -0.27 ns, 21 of 29,511 endpoints (miss), worst `u_tri_in.main_data[291]_reg` to `u_coarse.u_setup.first_plane[31]_reg`; met at TT (+144.9 ps) and FF (+221.8 ps) | sign-off | -65.7 ps, 70 endpoints, -1.57 ns |
-| AXI clock | 562.5 MHz, synchronous 2:1 | met; `s_axi_*` inputs +157.9 ps at SS, register-to-register paths between the clocks +272.6 ps or more | `make integration-figures` on r16's final database | +158.9 ps, +270.0 ps |
-| hold | 8 ps uncertainty | met at every corner: +5.2 ps at SS, +4.7 ps at TT, +1.7 ps at FF (both modes) | sign-off | +5.3, +4.5, +4.8 ps |
-| slew, capacitance | 320 ps at SS | met at every corner, worst slew 271.6 ps at SS | sign-off | 284.2 ps at SS |
+| core clock | 1.125 GHz at SS, 0.63 V, 100 C | setup WNS -26.8 ps, TNS -0.29 ns, 23 of 29,511 endpoints (miss), worst `u_tri_in.main_data[291]_reg` to `u_coarse.u_setup.first_plane[31]_reg`; met at TT (+144.9 ps) and FF (+219.9 ps) | sign-off | -25.9 ps, 21 endpoints, -0.27 ns; FF +221.8 ps |
+| AXI clock | 562.5 MHz, synchronous 2:1 | met; `s_axi_*` inputs +155.5 ps at SS, register-to-register paths between the clocks +248.5 ps or more | `make integration-figures` on r20's final database | +157.9 ps, +272.6 ps |
+| hold | 8 ps uncertainty | met at every corner: +5.2 ps at SS, +5.1 ps at TT, +1.8 ps at FF (both modes) | sign-off | +5.2, +4.7, +1.7 ps |
+| slew, capacitance | 320 ps at SS | met at every corner, worst slew 316.4 ps at SS (past the flow's 10% margin, listed in the run record) | sign-off | 271.6 ps at SS |
 | sustained quad rate | at least 900 permille | 920 permille on the workload scene (16 tiles, 774 triangles, with HiZ culls, kills and hazard waits) | bench, workload run | same |
 | bench | every run passes | 12 of 12 on RTL (the kills run with the kill_stall case, reset_clk with reset_ports, registers with concurrent); gatesim 24 of 24 on the synthesized and final netlists | sign-off | same |
 | coverage | 90% of lines and branches, in CI from freeze | passes (99.9% of lines, 99.8% of branches) | sign-off | same |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20; mutants 13 and 29 set aside by the command's rule and redrawn; survivors 0 and 9 (the `--release` run of the same commit set aside 13 only: 27 of 30, survivors 0, 9 and 29); 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off | 27 of 30, survivors 0, 9 and 29 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 20 of 20; mutant 13 set aside by the command's rule and redrawn, mutant 29 counted equivalent by the command; survivors 0 and 9; 0 and 29 proved equivalent in the functional mode by `make formal` (29 under a stated input assumption) | sign-off | 28 of 30, 13 and 29 set aside, survivors 0 and 9 |
 | die area | at most 32,800 um2 | 32,755 um2 (die 253.80 x 129.06 um) | sign-off | same |
-| utilization | 53% on the routed database, own check within 1 point | 54.45% (14,181 um2 of cells and 2,762 um2 of macros over 31,120 um2; sign-off counts 54.8%): miss, listed | `make check-floorplan` on the final database, `make check-physical` | 54.51% |
+| utilization | 53% on the routed database, own check within 1 point | 53.51% (13,889 um2 of cells and 2,762 um2 of macros over 31,120 um2) | `make check-floorplan` on the final database, `make check-physical` | 54.45%, miss |
 | outline | 2:1 | core 249.48 x 124.74 um | `make check-floorplan` | same |
-| SLVT share | at most 32% of cells | 13.1% of cells | `make check-physical` | 13.3% |
+| SLVT share | at most 32% of cells | 13.2% of cells | `make check-physical` | 13.1% |
 | cells | about 48,000 planned | 83,670 at synthesis (79,555 of logic, 13,760 registers), with 32 register file entries | sign-off | same |
-| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 84.8 ps (SS); aclk 66.0 ps (SS), set by the scan lockup latch's falling edge; latest clock pin 426.6 ps (clk) and 471.3 ps (aclk) at SS: misses; met at FF (clk 49.3 ps, aclk 8.3 ps) | `make check-physical` | clk 87.7 ps, 430.4 ps; aclk 66.0 ps, 471.4 ps |
-| port register skew | sign-off: within 44 ps of the mean | met, worst 26.4 ps at SS | sign-off | same |
-| register clock pin slew | sign-off: 60 ps at TT | met, 54.6 ps | sign-off | same |
-| hold cells | own report | 9,263 HB1xp67 and HB2xp67, 675.3 um2, 24 on paths with less than 50 ps of setup slack | finishing stage | 9,251, 26 |
+| clock skew and insertion | own check: 60 ps, 400 ps at each corner | clk skew 85.0 ps at SS: miss; aclk skew 44.0 ps at SS; latest clock pin 427.5 ps (clk) and 449.7 ps (aclk, the scan lockup latch's falling edge) at SS: misses; met at FF (clk 49.3 ps, aclk 10.5 ps) | `make check-physical` | clk 84.8 ps, 426.6 ps; aclk 66.0 ps, 471.3 ps |
+| port register skew | sign-off: within 44 ps of the mean | met, worst 26.6 ps at SS | sign-off | 26.4 ps |
+| register clock pin slew | sign-off: 60 ps at TT | met, 54.0 ps | sign-off | 54.6 ps |
+| hold cells | own report | 8,824 HB1xp67 and HB2xp67, 643.3 um2, 22 on paths with less than 50 ps of setup slack | finishing stage | 9,263, 675.3 um2, 24 |
 | scan | 16 chains within 5% | 16 chains of 860 flops; flush passes on all 16 on the final netlist | `make check-floorplan`, `make scan-shift` | same |
 | reset, four-state | no unknown control output | passes | `make four-state` | passes |
-| floorplan, pins, `hiz_region` | own check | every item passes on the final database but utilization (open, listed): all 28,369 cells of u_coarse and 4,255 joined buffers inside `hiz_region` | `make check-floorplan` | pass, 4,272 joined buffers |
+| floorplan, pins, `hiz_region` | own check | every item passes on the final database: all 28,369 cells of u_coarse and 4,224 joined buffers inside `hiz_region` | `make check-floorplan` | utilization open, 4,255 joined buffers |
 | IR drop | 2% per rail | VDD 1.36%, VSS 1.42% | sign-off | same |
 | DRC | no class beyond a stock block's | none beyond stock rules | sign-off | same |
 | LVS | clean | pass | sign-off | pass |
 | equivalence, RTL match | proved | equiv and rtl pass, with the clock gates split by the flow | sign-off | pass |
-| power | reported | 119.5 mW at TT with the activity of the workload scene on the final netlist (82.0 mW in the register files' estimate, 16.8 mW in the clock network) | sign-off | 119.6 mW |
+| power | reported | 119.4 mW at TT with the activity of the workload scene on the final netlist (82.0 mW in the register files' estimate, 16.8 mW in the clock network) | sign-off | 119.5 mW |
 
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
 their timing is an estimate. `runs/index.rst` lists every run with its record,
-and `runs/signoff.csv` holds the figures of run r16. Every stage runs with
+and `runs/signoff.csv` holds the figures of run r20. Every stage runs with
 8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp). At that
 count a stage repeats its own input exactly, but synthesis names nets
 differently from run to run, so two clean runs place differently (r07 placed
 at +6.9 ps, r08 at +10.8 ps; r09, on the scaled wire estimate, at -7.7 ps,
 and r10, with the same placement inputs in function, at +6.9 ps; r11 at
--12.0 ps, r12 at -19.2 ps, r13 at -27.4 ps and r14 at -42.0 ps; r16 reuses
-r14's placement). Two
+-12.0 ps, r12 at -19.2 ps, r13 at -27.4 ps and r14 at -42.0 ps; r16 and
+r20 reuse r14's placement). Two
 syntheses of one checkout started side by side also wrote different netlists
 (`runs/r10_region_members.rst`).
 
@@ -133,7 +123,7 @@ KLayout (with its Python module, named by `PYTHON_EXE`, for `make picture`) and 
 | `make early` | `signoff --early` on the placed database |
 | `make check-floorplan` | the project's floorplan, region, utilization and scan check on the placed database, or on the one that `FLOORPLAN_DB` names (`make signoff` gives the final database) |
 | `make four-state`, `scan-shift`, `check-physical` | the project's own checks for what sign-off does not measure |
-| `make cts`, `route`, `eco`, `finish`, `views` | the back half of the flow, the ECO stage on the routed database (three passes, `flow/eco_pass.sh`), and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
+| `make cts`, `route`, `eco`, `recover`, `finish`, `views` | the back half of the flow: the ECO stage on the routed database (three passes, `flow/eco_pass.sh`), the recovery stage on its result (latch clocks, surplus hold delay cells, downsizing; `flow/recover.sh`), and the hand-off views in `build/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode and corner) |
 | `make picture` | the layout picture above, from the final database |
 | `make signoff` | every stage to the views, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make integration-figures` | the port, clock-crossing and insertion figures of the integration notes, one corner a session (`CORNER=slow` or `fast`), from the final database |
@@ -144,12 +134,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`.ci/run` passed with an empty HOME in fresh clones of 7a090fc and of ae29b8f
-(release 1.1): the model tests, the bench, coverage and mutant items,
-four-state, placement (-50.7 and -47.5 ps), `signoff --early`, the floorplan
-check with utilization at 54.18% and 54.23%, open under its row, and the scan
-shift on the placed database. The commits after ae29b8f change documents
-only.
+`.ci/run` passed with an empty HOME in a fresh clone of 9a8a627 (36
+minutes): the model tests, the bench, coverage and mutant items, four-state,
+placement (-34.0 ps), `signoff --early`, the floorplan check (utilization
+53.53%) and the scan shift on the placed database. The commits after 9a8a627
+change the recovery stage, which CI does not run, and documents.
 
 ## Documents
 
@@ -160,48 +149,56 @@ only.
 - `doc/integration.rst`: notes for the shader-core integrator
 - `runs/index.rst`: the table of flow runs and their records
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged v1.1, which added this section. Its hand-off
-views are those that `make views` wrote in run r16, from r16's final
-database, and are not committed: GDS, LEF, netlist, Liberty at SS and FF,
-SPEF, and the SDC of each mode at each corner, with the pin list. The block is
-**not signed off**. Release 1.0 (tag v1.0, run r08) is superseded: its views
-come from the RTL before 3119b5a and 5a6fe5b, so they carry the kills of quads
-in the read-ahead stages sent to the kill port, the port valids and readies
-high at the first edge of a reset, and setup at SS of -123.5 ps with slew
-misses.
+Release 1.2 is the output of `make views` in run r20, made in a clone of
+commit 3de45ee from r20's final database, and is not committed: GDS, LEF,
+netlist, Liberty at SS and FF, SPEF, and the SDC of each mode at each corner,
+with the pin list. The block is **not signed off**. Release 1.1 (run r16, in a
+clone of commit 7a090fc; its documents at commit ae29b8f) and release 1.0
+(run r08, in a clone of commit 008d57f; its documents at commit 4f55f64) are
+superseded. Release 1.0's views come from the RTL before 3119b5a and 5a6fe5b,
+so they carry the kills of quads in the read-ahead stages sent to the kill
+port, the port valids and readies high at the first edge of a reset, and setup
+at SS of -123.5 ps with slew misses.
 
-Run r16 was made in a new clone of 7a090fc. Its build folder got a copy of run
-r14's from synthesis to the routed database (`1_synth.v` to `6_route.odb`,
-with the stamps); r14 had built them from the same stage inputs (RTL of
-5a6fe5b; no flow stage's input changed from there to 7a090fc but the ECO and
-finishing scripts). The stamps of those stages came out unchanged, so `make
-views` ran the ECO stage's three passes, the finishing stage and the views.
-The sign-off runs below were made in that clone at 7a090fc. No ECO script,
-patch or metal change stands outside the flow: the ECO is the flow's own
-stage (`flow/eco.tcl`, run by make), and the version that made r14 is that of
-fa3fe0c.
+Run r20's clone of 3de45ee got a copy of run r16's build folder from synthesis
+to the ECO stage's third pass (`1_synth.v` to `6_eco3.odb`, with the stamps).
+r16 had built the ECO passes in a clone of 7a090fc on run r14's routed
+database, and no input of those stages changed from there to 3de45ee, so the
+stamps came out unchanged and `make signoff` ran the recovery stage, the
+finishing stage, the views, the sign-off command and the project's own checks.
+No ECO script, patch or metal change stands outside the flow: the ECO and
+recovery stages are the flow's own (`flow/eco.tcl`, `flow/recover.tcl`, run
+by make). The commits after 3de45ee change a comment of `flow/recover.tcl` and
+documents only; since a stage's stamp follows its files' content, `make` at a
+later commit runs the recovery stage and everything after it again.
 
 | command | result |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF OPEN: 27 passed; open: slack; lock passes; record wrote 17 figures to `runs/signoff.csv`. Own checks: four-state, scan shift (16 chains) and the floorplan check pass, the floorplan check with utilization open under its row (54.45%); the physical check fails utilization (54.4%) and clk and aclk skew and insertion at SS, so the target ends with an error |
-| `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 28 passed; failed: slack (the release bars turn the pending row into a failure); record passes, 19 of 19 figures against `runs/signoff.csv`; the same slack figures as above; mutants 27 of 30 (13 set aside; survivors 0, 9 and 29) |
+| `make signoff SIGNOFF_FLAGS=--record` | SIGNOFF OPEN: 27 passed; open: slack; lock passes; record wrote 17 figures to `runs/signoff.csv`. Own checks: four-state, scan shift (16 chains) and the floorplan check pass (utilization 53.51%); the physical check passes utilization (53.5%), the Vt mix and aclk skew (44.0 ps at SS) and fails clk skew (85.0 ps) and the latest clock pin of both clocks (427.5 and 449.7 ps) at SS, so the target ends with an error |
+| `signoff run signoff/gunwale_hsr.toml --release -j 8 --out build/signoff_release` | SIGNOFF FAIL: 28 passed; failed: slack (the release bars turn the pending row into a failure); record passes, 19 of 19 figures against `runs/signoff.csv`; the same slack figures as above; mutants 28 of 30 (13 and 29 set aside; survivors 0 and 9) |
 
-Open items at release 1.1, with r16's figures (the first two are rows of
+Open items at release 1.2, with r20's figures (the first two are rows of
 `signoff/pending`):
 
-- setup at SS: -25.9 ps on 21 of 29,511 endpoints (-0.27 ns), worst
+- setup at SS: -26.8 ps on 23 of 29,511 endpoints (-0.29 ns), worst
   `u_tri_in.main_data[291]_reg` to `u_coarse.u_setup.first_plane[31]_reg`,
   all into the coarse setup stage; the ECO's own view and extraction part by
   up to 30 ps a pass (`runs/r16_series_buffers.rst`);
-- the project's own checks: utilization 54.45% of the core against 53% within 1 point (`make check-floorplan`, 54.4% by `make check-physical`); clk skew 84.8 ps and aclk skew 66.0 ps at SS against 60 ps, latest register clock pin 426.6 ps (clk) and 471.3 ps (aclk, the scan lockup latch) at SS against 400 ps;
-- the sign-off mutant check counts survivors 0 and 9 (0, 9 and 29 in the
-  `--release` run, which did not set mutant 29 aside). Survivors 0 and 29 are
-  proved equivalent by `make formal` (29 under an input assumption that the
-  depth/stencil test's same-pixel wait guarantees), which the check does not
-  count. Survivor 9 is caught only by `make hazard-carry`, outside the
-  sign-off bench;
+- the project's own clock goals: clk skew 85.0 ps at SS against 60 ps, latest
+  register clock pin 427.5 ps (clk) and 449.7 ps (aclk, the scan lockup latch)
+  at SS against 400 ps;
+- the worst slew at SS is 316.4 ps, inside the 320 ps limit but past the 10%
+  margin that the flow's electrical repairs hold, since the recovery stage
+  checks a downsized cell's slew at its own output and not at its far loads
+  (`runs/r20_recovery.rst`);
+- the sign-off mutant check counts survivors 0 and 9. Survivor 0 is proved
+  equivalent by `make formal`, which the check does not count (it counted
+  mutant 29 equivalent itself, which `make formal` proves under an input
+  assumption that the depth/stencil test's same-pixel wait guarantees).
+  Survivor 9 is caught only by `make hazard-carry`, outside the sign-off
+  bench;
 - the bench does not see a dropped quad's own history slot left valid (the
   scoreboard's history invalidation taken out passes all twelve runs), and the
   five kills that a mid-traffic reset cuts in reset_both are not compared
@@ -209,4 +206,5 @@ Open items at release 1.1, with r16's figures (the first two are rows of
 - the ECO stage's detailed route has stopped on DRT-1231 (a pin without an
   access point) at one or two pins in runs r07 to r12 and routed on a later
   attempt, which frees the nets on those cells; the cause was not looked into.
-  Every pass of r14 and r16 routed on its first attempt.
+  Every pass of r14 and r16 and the recovery stage of r20 routed on its first
+  attempt.
