@@ -189,7 +189,12 @@ on the final databases of r16 and r20:
 ``make signoff`` exits with an error from ``make check-physical``, which fails
 clk skew at SS and the latest clock pin of both clocks at SS (listed in
 ``signoff/pending``). Four-state, the scan shift of all 16 chains and the
-floorplan check pass, utilization in the floorplan check at 53.51%.
+floorplan check pass, utilization in the floorplan check at 53.51%. The
+``--release`` run of the same clone (``signoff run signoff/gunwale_hsr.toml
+--release -j 8 --out build/signoff_release``) ends SIGNOFF FAIL, 28 passed,
+failed: slack; record passes, 19 of 19 figures against ``runs/signoff.csv``;
+mutants 28 of 30 with 13 and 29 set aside (the ``--record`` run set aside 13
+and counted 29 equivalent), survivors 0 and 9 in both.
 
 What failed or went unchecked
 -----------------------------
