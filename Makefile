@@ -2,8 +2,8 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-# One thread count for every stage, so that a stage repeats its own input exactly (synthesis itself does not
-# repeat its netlist from run to run: README, runs/r10_region_members.rst).
+# One thread count for every OpenROAD stage, so that a stage repeats its own input exactly; synthesis runs on one
+# thread in two sessions, so that its netlist repeats too (flow/flow.mk, flow/synth.tcl).
 NUM_THREADS := 8
 PYTHON ?= python3
 PYTHON_EXE ?= python3

@@ -1,7 +1,7 @@
 BUILD ?= build/flow
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-# One thread count for every stage, so that a stage repeats its own input exactly (synthesis itself does not
-# repeat its netlist from run to run: README, runs/r10_region_members.rst).
+# One thread count for every OpenROAD stage, so that a stage repeats its own input exactly. Synthesis runs on
+# one thread in two sessions (below), so that its netlist repeats too.
 NUM_THREADS := 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -34,9 +34,12 @@ endef
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(eval $(call stamp,synth,$(RTL) flow/synth.tcl,$(PLATFORM)))
+# Two sessions of one thread each, so that the netlist repeats from run to run (see flow/synth.tcl).
+SYNTH_RUN = YOSYS_MAX_THREADS=1 $(YOSYS) -c flow/synth.tcl
+$(eval $(call stamp,synth,$(RTL) flow/synth.tcl,$(PLATFORM) $(SYNTH_RUN)))
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
-	$(call run_logged,1_synth,$(YOSYS) -c flow/synth.tcl)
+	$(call run_logged,1_synth_read,SYNTH_STEP=read $(SYNTH_RUN))
+	$(call run_logged,1_synth,SYNTH_STEP=map $(SYNTH_RUN))
 	@grep -A10 '^LOGIC CELLS' $(BUILD)/reports/synth_stat.txt
 
 # SYNTHESIS TIMING

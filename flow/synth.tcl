@@ -29,15 +29,32 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFLQ* DHL
   lappend dont_use -dont_use $cell
 }
 
-read_liberty -overwrite -setattr liberty_cell -lib {*}$all_libs
+# TWO SESSIONS
+# Synthesis runs as two Yosys sessions of this script (SYNTH_STEP read, then map), each with YOSYS_MAX_THREADS=1
+# (flow/flow.mk). The read session writes the elaborated design as RTLIL, whose text repeats from run to run;
+# the map session starts from that file alone. In one session the netlist came out different from run to run,
+# threads or not: the order of the design's objects after read_slang, which its RTLIL text does not show, and
+# the order in which parallel ABC runs finish both reach the names and the mapping.
+set step $::env(SYNTH_STEP)
+set read_file $build/objects/1_synth_read.il
 
-# READ
-# The register file models under rtl/macros are for simulation, so the macros stay black boxes from Liberty.
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL)
+if {$step eq "read"} {
+  read_liberty -overwrite -setattr liberty_cell -lib {*}$all_libs
 
-# Initial values are dropped, because no ASAP7 flop has a power-up state.
-setattr -unset init
-hierarchy -check -top $top
+  # READ
+  # The register file models under rtl/macros are for simulation, so the macros stay black boxes from Liberty.
+  read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL)
+
+  # Initial values are dropped, because no ASAP7 flop has a power-up state.
+  setattr -unset init
+  hierarchy -check -top $top
+  write_rtlil $read_file
+  exit
+}
+if {$step ne "map"} {
+  error "SYNTH_STEP is read or map, not '$step'"
+}
+read_rtlil $read_file
 
 # COARSE
 # Every module keeps its boundary through mapping, so each cell is later named by its instance path and the
