@@ -58,29 +58,50 @@ proc report_step {label} {
   utl::report [format "Recovery: cells %.1f um2, setup WNS %.1f ps, TNS %.1f ns, hold WNS %.1f ps (SS) and %.1f ps (FF) %s" \
     [cell_area] $setup $tns $hold_slow $hold_fast $label]
 }
+# The worst slew of any pin at either corner, in ps, and the number of pins over the cells' slew limit.
+set recover_slew_max 320 ;# ps, max_transition of the platform's cell pins
+proc slew_summary {} {
+  set worst 0.0
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::recover_slew_max} {
+      incr over
+    }
+  }
+  return [list $worst $over]
+}
 proc write_summary {file_name} {
   lassign [timing_summary] setup tns hold_slow hold_fast
+  lassign [slew_summary] worst_slew slew_over
   set report [open $file_name w]
   puts $report [format "%-34s %10.1f um2" "cell area" [cell_area]]
   puts $report [format "%-34s %10.1f ps" "setup WNS at slow" $setup]
   puts $report [format "%-34s %10.1f ns" "setup TNS at slow" $tns]
   puts $report [format "%-34s %10.1f ps" "hold WNS at slow" $hold_slow]
   puts $report [format "%-34s %10.1f ps" "hold WNS at fast" $hold_fast]
+  puts $report [format "%-34s %10.1f ps" "worst slew" $worst_slew]
+  puts $report [format "%-34s %10d pins" "pins over the slew limit" $slew_over]
   close $report
 }
 proc report_value {file label} {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp -line "^$label +(-?\\d+\\.\\d) (ps|ns|um2)" $text -> value]} {
+  if {![regexp -line "^$label +(-?\\d+(\\.\\d)?) (ps|ns|um2|pins)\$" $text -> value]} {
     error "Recovery: no '$label' in $file"
   }
   return $value
 }
 
 # CHECK (fourth session)
-# The result stands if hold at SS and FF stays at or above zero and setup WNS at SS loses at most
-# $recover_setup_loss ps against the input; otherwise the input takes its place.
+# The result stands if hold at SS and FF stays at or above zero, setup WNS at SS loses at most
+# $recover_setup_loss ps against the input, and no more pins are over the slew limit than on the input;
+# otherwise the input takes its place.
 set recover_setup_loss 5.0 ;# ps
 if {$step eq "check"} {
   define_process_corner -ext_model_index 0 $rc_rules
@@ -99,15 +120,18 @@ if {$step eq "check"} {
     [report_value $reports/${name}_before.txt "hold WNS at fast"])}]
   set after_hold [expr {min([report_value $reports/${name}_check.txt "hold WNS at slow"], \
     [report_value $reports/${name}_check.txt "hold WNS at fast"])}]
+  set before_over [report_value $reports/${name}_before.txt "pins over the slew limit"]
+  set after_over [report_value $reports/${name}_check.txt "pins over the slew limit"]
+  set after_slew [report_value $reports/${name}_check.txt "worst slew"]
   set report [open $reports/$name.txt a]
-  if {$after_setup < $before_setup - $recover_setup_loss || $after_hold < $hold_floor} {
+  if {$after_setup < $before_setup - $recover_setup_loss || $after_hold < $hold_floor || $after_over > $before_over} {
     file copy -force $build_dir/$input.odb $build_dir/$name.odb
-    utl::report [format "Recovery: dropped, setup %.1f ps and hold %.1f ps after it, setup %.1f ps before; %s.odb stands" \
-      $after_setup $after_hold $before_setup $input]
+    utl::report [format "Recovery: dropped, setup %.1f ps, hold %.1f ps, slew %.1f ps and %d pins over its limit after it, setup %.1f ps and %d pins before; %s.odb stands" \
+      $after_setup $after_hold $after_slew $after_over $before_setup $before_over $input]
     puts $report [format "%-34s %10s" "result" dropped]
   } else {
-    utl::report [format "Recovery: stands, setup %.1f ps and hold %.1f ps after it, setup %.1f ps before" \
-      $after_setup $after_hold $before_setup]
+    utl::report [format "Recovery: stands, setup %.1f ps, hold %.1f ps, slew %.1f ps and %d pins over its limit after it, setup %.1f ps and %d pins before" \
+      $after_setup $after_hold $after_slew $after_over $before_setup $before_over]
     puts $report [format "%-34s %10s" "result" kept]
   }
   close $report
@@ -486,9 +510,10 @@ report_step "after delay cell removal"
 # Setup repair sizes cells up on its own view of the worst paths, and many of them keep slack to spare once
 # routed. With scan_en low, each logic cell whose output has $recover_setup_margin ps of setup slack or more at
 # SS tries the smaller cells of its kind at the same threshold voltage, smallest first, and keeps the first
-# under which its output keeps that margin, its output slew stays within the electrical margin, and no output
-# of its input drivers or of its loads loses slack under the margin. Registers, clock gates, latches, delay
-# cells, tie cells and every cell on a clock net keep their size.
+# under which its output keeps that margin, no pin of its nets (the far loads of its output net among them)
+# rises over the electrical margin of the slew limit, and no output of its input drivers or of its loads loses
+# slack under the margin. Registers, clock gates, latches, delay cells, tie cells and every cell on a clock net
+# keep their size.
 set recover_setup_margin 40 ;# ps of setup slack at SS that a downsized cell's output keeps
 set recover_slew_limit [expr {320 * (1.0 - $slew_margin / 100.0)}] ;# ps, the cells' max_transition less the margin
 proc cell_kind {master_name} {
@@ -580,6 +605,32 @@ proc neighbour_outputs {inst} {
   }
   return $found
 }
+# The slew of every pin on the signal nets of a cell, at the worse corner: a smaller cell slows the wire to
+# each load of its output, and the far loads of a long net see more slew than the cell's own pin.
+proc net_slews {inst} {
+  set slews {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set pin [sta_pin $other]
+      set slew [get_property $pin slew_max]
+      dict set slews $pin [expr {$slew eq "" ? 0.0 : $slew}]
+    }
+  }
+  return $slews
+}
+# True if no pin rose over the limit, or over its own slew if that was already over it.
+proc slews_hold {before after} {
+  dict for {pin slew} $after {
+    if {$slew > max($::recover_slew_limit, [dict get $before $pin])} {
+      return 0
+    }
+  }
+  return 1
+}
 proc neighbours_hold {neighbours} {
   dict for {pin slack} $neighbours {
     set now [get_property $pin slack_max]
@@ -611,13 +662,13 @@ foreach entry [lsort -real -decreasing -index 0 $sizing] {
   set original [$inst getMaster]
   set cell [get_cells -of_objects [sta_pin [output_iterm $inst]]]
   set neighbours [neighbour_outputs $inst]
+  set slews [net_slews $inst]
   set kept ""
   foreach candidate [smaller_masters $original] {
     replace_cell $cell [lib_cell $candidate]
     set pin [sta_pin [output_iterm $inst]]
     set slack [get_property $pin slack_max]
-    set slew [get_property $pin slew_max]
-    if {$slack ne "" && $slack >= $recover_setup_margin && $slew ne "" && $slew <= $recover_slew_limit && \
+    if {$slack ne "" && $slack >= $recover_setup_margin && [slews_hold $slews [net_slews $inst]] && \
         [neighbours_hold $neighbours]} {
       set kept $candidate
       break
@@ -632,10 +683,23 @@ foreach entry [lsort -real -decreasing -index 0 $sizing] {
 unset_case_analysis [get_ports scan_en]
 
 # ELECTRICAL LIMITS
-# A downsized cell that drives a net over a slew, capacitance or fanout limit at either corner takes its size
-# back. The electrical repair of the ECO stage does not run here: it stops with EST-0104 (inconsistent
+# A downsized cell that drives a net over a slew, capacitance or fanout limit at either corner, or one with a
+# pin on its nets over the electrical margin of the slew limit once its neighbours have changed too, takes its
+# size back. The electrical repair of the ECO stage does not run here: it stops with EST-0104 (inconsistent
 # parasitics state) once the steps above have changed nets outside the resizer.
 set restored_sizes 0
+foreach cell_name [dict keys $downsized] {
+  set inst [$block findInst $cell_name]
+  set worst 0.0
+  dict for {pin slew} [net_slews $inst] {
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > $recover_slew_limit} {
+    replace_cell [get_cells -of_objects [sta_pin [output_iterm $inst]]] [lib_cell [dict get $downsized $cell_name]]
+    dict unset downsized $cell_name
+    incr restored_sizes
+  }
+}
 foreach pin_name [electrical_violators $reports/${name}_electrical.txt] {
   set pin [get_pins -quiet $pin_name]
   if {![llength $pin]} {
