@@ -34,12 +34,14 @@ endef
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-# Two sessions of one thread each, so that the netlist repeats from run to run (see flow/synth.tcl).
+# Two sessions of one thread each, and the internal nets named in the order of the cells, so that the netlist
+# repeats from run to run (see flow/synth.tcl and flow/canonical_nets.py).
 SYNTH_RUN = YOSYS_MAX_THREADS=1 $(YOSYS) -c flow/synth.tcl
-$(eval $(call stamp,synth,$(RTL) flow/synth.tcl,$(PLATFORM) $(SYNTH_RUN)))
+$(eval $(call stamp,synth,$(RTL) flow/synth.tcl flow/canonical_nets.py,$(PLATFORM) $(SYNTH_RUN)))
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	$(call run_logged,1_synth_read,SYNTH_STEP=read $(SYNTH_RUN))
 	$(call run_logged,1_synth,SYNTH_STEP=map $(SYNTH_RUN))
+	$(call run_logged,1_synth_names,python3 flow/canonical_nets.py $(BUILD)/objects/1_synth_raw.v $@)
 	@grep -A10 '^LOGIC CELLS' $(BUILD)/reports/synth_stat.txt
 
 # SYNTHESIS TIMING

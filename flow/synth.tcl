@@ -34,7 +34,9 @@ foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFLQ* DHL
 # (flow/flow.mk). The read session writes the elaborated design as RTLIL, whose text repeats from run to run;
 # the map session starts from that file alone. In one session the netlist came out different from run to run,
 # threads or not: the order of the design's objects after read_slang, which its RTLIL text does not show, and
-# the order in which parallel ABC runs finish both reach the names and the mapping.
+# the order in which parallel ABC runs finish both reach the names and the mapping. The two sessions give the
+# same cells in the same order from run to run, with internal nets numbered in a changing order, which
+# flow/canonical_nets.py then fixes.
 set step $::env(SYNTH_STEP)
 set read_file $build/objects/1_synth_read.il
 
@@ -182,4 +184,6 @@ puts $summary [format "%-20s %8d  %.1f um2" macros $count(macros) $area(macros)]
 puts $summary [format "%-20s %8.1f um2" standard_cell_area $area(cells)]
 close $summary
 
-write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+# The netlist goes to build/flow/1_synth.v through flow/canonical_nets.py, which names its internal nets in the
+# order of its cells (flow/flow.mk).
+write_verilog -noattr -noexpr -nohex -nodec $build/objects/1_synth_raw.v
