@@ -716,6 +716,61 @@ foreach pin_name [electrical_violators $reports/${name}_electrical.txt] {
     incr restored_sizes
   }
 }
+# A cell that the stage did not downsize and that drives a net with a pin over the slew limit at either corner
+# (as the ECO stage's routed result can have) takes the smallest larger cell of its kind under which every pin
+# of its nets is within the margin, or the largest of its kind.
+proc larger_masters {master} {
+  set kind [cell_kind [$master getName]]
+  if {$kind eq "" || ![dict exists $::masters_by_kind $kind]} {
+    return {}
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set names {}
+  foreach entry [lsort -integer -index 0 [dict get $::masters_by_kind $kind]] {
+    if {[lindex $entry 0] > $area} {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+set upsized {}
+set over_limit {}
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $recover_slew_max} {
+    lappend over_limit $pin
+  }
+}
+foreach pin $over_limit {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set cell_name [$inst getName]
+  if {[dict exists $downsized $cell_name] || [dict exists $upsized $cell_name] || ![sizable $inst]} {
+    continue
+  }
+  set original [$inst getMaster]
+  set cell [get_cells -of_objects [sta_pin $driver]]
+  set kept ""
+  foreach candidate [larger_masters $original] {
+    replace_cell $cell [lib_cell $candidate]
+    set kept $candidate
+    set worst 0.0
+    dict for {other slew} [net_slews $inst] {
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $recover_slew_limit} {
+      break
+    }
+  }
+  if {$kept ne ""} {
+    dict set upsized $cell_name [$original getName]
+    utl::report [format "Recovery: %s from %s to %s for slew at %s, worst pin of its nets %.1f ps" $cell_name \
+      [$original getName] $kept [get_full_name $pin] $worst]
+  }
+}
 set violators [llength [electrical_violators $reports/${name}_electrical.txt]]
 set downsize_area 0.0
 dict for {cell_name original_name} $downsized {
@@ -723,13 +778,14 @@ dict for {cell_name original_name} $downsized {
   set original [[ord::get_db] findMaster $original_name]
   set downsize_area [expr {$downsize_area + ([$original getWidth] - [[$inst getMaster] getWidth]) * [$original getHeight] / double($dbu * $dbu)}]
 }
-utl::report [format "Recovery: %d cells downsized (%.1f um2), %d sizes restored for electrical limits, %d pins over a limit" \
-  [dict size $downsized] $downsize_area $restored_sizes $violators]
+utl::report [format "Recovery: %d cells downsized (%.1f um2), %d sizes restored for electrical limits, %d cells upsized for slew, %d pins over a limit" \
+  [dict size $downsized] $downsize_area $restored_sizes [dict size $upsized] $violators]
 report_step "after downsizing"
 write_summary $reports/${name}_after_repair.txt
 
 # LEGALIZATION
-# Unchanged cells stay locked with their wires. A smaller cell keeps its origin and fits where it stands.
+# Unchanged cells stay locked with their wires. A smaller cell keeps its origin and fits where it stands; a
+# larger one can move to free sites nearby.
 set changed {}
 foreach inst [$block getInsts] {
   set cell_name [$inst getName]
@@ -842,6 +898,7 @@ puts $report [format "%-34s %10.1f um2" "delay cell area removed" $delay_area]
 puts $report [format "%-34s %10d" "delay cells restored" $delay_cells_restored]
 puts $report [format "%-34s %10d" "cells downsized" [dict size $downsized]]
 puts $report [format "%-34s %10d" "sizes restored for limits" $restored_sizes]
+puts $report [format "%-34s %10d" "cells upsized for slew" [dict size $upsized]]
 puts $report [format "%-34s %10d" "pins over a limit before" $violators_before]
 puts $report [format "%-34s %10d" "pins over a limit after" $violators]
 puts $report [format "%-34s %10.1f um2" "area saved by downsizing" $downsize_area]
