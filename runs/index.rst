@@ -558,3 +558,35 @@ decap and taps, plus macros.
      - 0 from the recovery's router, first attempt; sign-off DRC passes
      - 13,889 + 2,762 (53.51%, own check)
      - :doc:`r20_recovery`
+   * - r21
+     - 6929a9c, clean clone (two-session synthesis, nets named in cell order)
+     - ECO stage running when recorded; detailed route reached
+     - -41.5 (global route, after repair)
+     -
+     - +0.6 (FF, tree stage)
+     -
+     - 0 from the router (88.3 minutes)
+     - 14,188.0 + 2,762 (global route)
+     - :doc:`r21_repeatable_synthesis`
+   * - r21b
+     - 6929a9c, clean clone beside r21
+     - stopped in detailed route; netlist and databases to the tree stage
+       byte-identical to r21's
+     - -73.2 (tree stage)
+     -
+     - +0.6 (FF, tree stage)
+     -
+     - not finished
+     - 14,105.1 + 2,762 (tree stage)
+     - :doc:`r21_repeatable_synthesis`
+   * - t23
+     - 2625aca (scratch folder) on r21's routed database
+     - recovery stage alone, before any ECO pass; detailed route running
+       when recorded
+     - -50.4 (stage's view after its changes; -42.4 on its input)
+     -
+     - -15.1 (SS), -5.6 (FF) on its input
+     -
+     - not finished
+     - 13,895.1 + 2,762 (stage's view)
+     - :doc:`r21_repeatable_synthesis`

@@ -31,6 +31,18 @@ pass. Of the project's own checks, `make check-physical` still misses the clock
 goals (clk skew and the latest clock pin of both clocks at SS, listed in
 `signoff/pending`), so `make signoff` exits with an error from it.
 
+**A clean checkout does not repeat r20.** Synthesis now writes one netlist in
+every clean checkout (5bfb38d, 6929a9c), which is not r20's, and the recovery
+stage checks the slew at every pin of a resized cell's nets and takes no
+result with more pins over the slew limit than its input (353ec8d, 2625aca).
+Run r21 (`runs/r21_repeatable_synthesis.rst`), the first clean run of that
+flow, had reached the ECO stage when this was written
+(placement -13.9 ps, tree stage -73.2 ps, detailed route with 0
+violations). Until a run of the current flow reaches sign-off and records its
+figures, `make signoff` in a clean checkout is not expected to pass the record
+check against r20's figures, and no sign-off figure of the current flow
+exists.
+
 **Best figures.** The best setup figure of a run whose every stage ran from
 committed files is r16's -25.9 ps (r20 -26.8 ps, r12 -39.8 ps on the
 frozen RTL); trial t17 reads -11.3 ps on the frozen RTL, on a database that was
@@ -96,16 +108,22 @@ where it differs.
 The design is one flat level, so there is no hierarchy to time flat. The
 SRAM macros have a typical-only Liberty view, so every figure that rests on
 their timing is an estimate. `runs/index.rst` lists every run with its record,
-and `runs/signoff.csv` holds the figures of run r20. Every stage runs with
-8 threads (`NUM_THREADS` in the Makefile, part of each stage's stamp). At that
-count a stage repeats its own input exactly, but synthesis names nets
-differently from run to run, so two clean runs place differently (r07 placed
-at +6.9 ps, r08 at +10.8 ps; r09, on the scaled wire estimate, at -7.7 ps,
-and r10, with the same placement inputs in function, at +6.9 ps; r11 at
--12.0 ps, r12 at -19.2 ps, r13 at -27.4 ps and r14 at -42.0 ps; r16 and
-r20 reuse r14's placement). Two
-syntheses of one checkout started side by side also wrote different netlists
-(`runs/r10_region_members.rst`).
+and `runs/signoff.csv` holds the figures of run r20. Synthesis runs as two
+one-thread Yosys sessions, elaboration and then mapping from the elaborated
+design's RTLIL, and names the internal nets in the order of the cells
+(`flow/canonical_nets.py`), so that a clean checkout writes the same netlist;
+every OpenROAD stage runs with 8 threads (`NUM_THREADS` in the Makefile, part
+of each stage's stamp). Two clones of 6929a9c (runs r21 and r21b, side by
+side) wrote byte-identical netlists and floorplan, power grid, placement and
+tree databases; CI's clone wrote the same netlist, floorplan and power grid
+but placed two flops mirrored the other way, and five reruns of the end of
+the placement stage repeated r21's database
+(`runs/r21_repeatable_synthesis.rst`). Runs up to r20 were synthesized in
+one session, whose netlist named its nets differently from run to run, so
+their clean runs placed differently (r07 at +6.9 ps, r08 at +10.8 ps, r12 at
+-19.2 ps, r14 at -42.0 ps; r16 and r20 reuse r14's placement), and no clean
+checkout repeats r20's layout: the two-session netlist has 83,194 cells
+against 83,670.
 
 ## Using it
 
@@ -134,11 +152,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-`.ci/run` passed with an empty HOME in a fresh clone of 9a8a627 (36
-minutes): the model tests, the bench, coverage and mutant items, four-state,
-placement (-34.0 ps), `signoff --early`, the floorplan check (utilization
-53.53%) and the scan shift on the placed database. The commits after 9a8a627
-change the recovery stage, which CI does not run, and documents.
+`.ci/run` passed with HOME unset in a fresh clone of 6929a9c (39 minutes):
+the model tests, the bench, coverage and mutant items, four-state, placement
+(-13.9 ps), `signoff --early`, the floorplan check (utilization 52.42%) and
+the scan shift on the placed database. The commits after 6929a9c change the
+recovery stage, which CI does not run, and documents.
 
 ## Documents
 
@@ -189,10 +207,22 @@ Open items at release 1.2, with r20's figures (the first two are rows of
 - the project's own clock goals: clk skew 85.0 ps at SS against 60 ps, latest
   register clock pin 427.5 ps (clk) and 449.7 ps (aclk, the scan lockup latch)
   at SS against 400 ps;
-- the worst slew at SS is 316.4 ps, inside the 320 ps limit but past the 10%
-  margin that the flow's electrical repairs hold, since the recovery stage
-  checks a downsized cell's slew at its own output and not at its far loads
-  (`runs/r20_recovery.rst`);
+- the worst slew at SS is 316.4 ps in r20, inside the 320 ps limit but past
+  the 10% margin that the flow's electrical repairs hold, since r20's
+  recovery stage checked a downsized cell's slew at its own output and not at
+  its far loads (`runs/r20_recovery.rst`); a clean checkout of 0dc0264 read
+  323.9 ps on 13 pins. The current stage checks every pin of the cell's nets,
+  upsizes the drivers of pins over the limit and drops a result with more of
+  them than its input; its repair session has run on r21's routed database
+  before the ECO stage (trial t23, whose route had not ended when this was
+  written), not yet on an ECO result;
+- a clean checkout's `make signoff` is not expected to pass the record check,
+  since `runs/signoff.csv` holds r20's figures and the current synthesis
+  writes another netlist; run r21 of the current flow had not reached
+  sign-off when this was written;
+- one placement in six of the current flow (CI's) mirrored two flops the
+  other way from the rest; the cause was not found
+  (`runs/r21_repeatable_synthesis.rst`);
 - the sign-off mutant check counts survivors 0 and 9. Survivor 0 is proved
   equivalent by `make formal`, which the check does not count (it counted
   mutant 29 equivalent itself, which `make formal` proves under an input
