@@ -824,6 +824,11 @@ proc collapse_series_buffers {} {
 # The nets that gain a load here are estimated again by the next repair; the line below times them as the
 # timer has them after the change.
 set collapsed [collapse_series_buffers]
+# A removed buffer leaves its load on the input net, whose global route still ends at the buffer. The setup
+# repair builds its buffer trees from the global routes, and stops (RSZ-0074, a route to 1 pin of 2) on such a
+# net. Ending the incremental route here routes the changed nets again; the next start tracks what follows.
+global_route -end_incremental
+global_route -start_incremental
 report_eco_step "after series buffer removal"
 
 useful_skew "before setup repair"
