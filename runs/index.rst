@@ -559,14 +559,19 @@ decap and taps, plus macros.
      - 13,889 + 2,762 (53.51%, own check)
      - :doc:`r20_recovery`
    * - r21
-     - 6929a9c, clean clone (two-session synthesis, nets named in cell order)
-     - ECO stage running when recorded; detailed route reached
-     - -41.5 (global route, after repair)
+     - 6929a9c, clean clone (two-session synthesis, nets named in cell
+       order), pulled to c8a7eeb for the ECO stage and to efeb601 after its
+       third pass stopped (RSZ-0074)
+     - second ECO pass of c8a7eeb, extracted; ECO stage of efeb601 running
+       from its first pass when recorded
+     - -12.8 (second ECO pass, extracted; -41.5 at global route after
+       repair)
+     - -0.03
+     - -2.7 (FF), +4.5 (SS), second ECO pass
      -
-     - +0.6 (FF, tree stage)
-     -
-     - 0 from the router (88.3 minutes)
-     - 14,188.0 + 2,762 (global route)
+     - 0 from the router in both passes (pass 1 on its second attempt,
+       after DRT-1231)
+     - 14,229.2 + 2,762 (second ECO pass)
      - :doc:`r21_repeatable_synthesis`
    * - r21b
      - 6929a9c, clean clone beside r21
@@ -589,4 +594,24 @@ decap and taps, plus macros.
      -
      - not finished
      - 13,895.1 + 2,762 (stage's view)
+     - :doc:`r21_repeatable_synthesis`
+   * - t24
+     - c8a7eeb (scratch folder) on r21's second ECO pass result
+     - recovery stage as it stands in the flow, on an ECO result
+     - -12.8 (stage's view after its changes, as on its input)
+     -
+     - +4.5 (SS), -2.7 (FF), stage's view
+     -
+     - detailed route running when recorded (19,925 after its first iteration)
+     - 13,918.6 + 2,762 (stage's view)
+     - :doc:`r21_repeatable_synthesis`
+   * - t25
+     - efeb601 (scratch folder) on r21's second ECO pass result
+     - third ECO pass's repair session, through its setup repair
+     - -7.9 (pass's view after the setup repair; -12.8 on its input)
+     -
+     - -2.7 (FF) before the pass's hold repair
+     -
+     - not routed
+     -
      - :doc:`r21_repeatable_synthesis`

@@ -3,7 +3,9 @@ r21: a netlist that repeats, and the first clean run of it
 
 Run r21 is the first run of the flow whose synthesis writes the same netlist
 in every clean checkout. It had not reached sign-off when this record was
-written: its ECO stage was running, and the figures below stop there.
+written: its ECO stage's third pass stopped on a resizer error, and the stage
+was running again from its first pass with the fix (efeb601). The figures
+below stop there.
 
 Why
 ---
@@ -100,8 +102,24 @@ Stages
        of cells
    * - detailed route
      - 0 violations, 88.3 minutes
-   * - ECO stage
-     - running when this record was written
+   * - ECO pass 1 (flow of c8a7eeb)
+     - input 98 pins over the slew limit, -42.4 ps, hold -5.6 ps at FF;
+       21 broadcast nets split, 115 series buffers removed, 456 cells new
+       or resized; detailed route stopped on DRT-1231 at
+       ``u_tri_in.spare_data[167]_reg/SE`` after 28 minutes (the same pin
+       in the session before and in this one), the second attempt routed
+       with 0 violations in 32.6 minutes; extracted -19.8 ps, TNS
+       -0.17 ns, hold -2.4 ps at FF, 0 pins over the slew limit
+   * - ECO pass 2 (flow of c8a7eeb)
+     - 97 cells new or resized, 369 Vt swaps, 4 series buffers removed;
+       routed on the first attempt (0 violations, 37.4 minutes);
+       extracted -12.8 ps, TNS -27.9 ps, hold -2.7 ps at FF, 0 pins over
+       the slew limit; kept
+   * - ECO pass 3 (flow of c8a7eeb)
+     - stopped in its repair session, 9 minutes in (see below)
+   * - ECO stage again (flow of efeb601)
+     - started from pass 1, since the change is in the stage's script;
+       running when this record was written
 
 Recovery trial t23
 ------------------
@@ -136,6 +154,58 @@ extracted database. Before the ECO stage that database has 98 pins over the
        written, so the routed and extracted result and the check's verdict
        are not known
 
+The third ECO pass's stop
+-------------------------
+
+The third pass stopped in its repair session with RSZ-0074 (failed to build
+a tree from global routes for ``u_coarse.u_setup._41041/Y``: a route to 1
+pin of 2), in the first move of the setup repair. Its series buffer removal
+had taken out 5 buffers, each one's load joined to the buffer's input net,
+whose global route still ended at the removed buffer; the setup repair
+builds its buffer trees from the global routes. The same session warned
+RSZ-0075 (makeBufferedNet failed) on 26 drivers. efeb601 ends the
+incremental global route after the removal, which routes the changed nets
+again, and starts a new one for the edits that follow.
+
+Trial t25 ran the third pass's repair session of efeb601 on r21's second
+pass result and its parasitics (scratch folder, 4 threads): it went past
+the setup repair (-12.8 to -7.9 ps in its view) with no RSZ-0074 and no
+RSZ-0075. Its global and detailed routes were not run. The first two
+passes above ran without the change and are not part of the run that goes
+on to sign-off; the ECO stage's stamp holds its script, so make ran the
+stage again from its first pass.
+
+Recovery trial t24
+------------------
+
+Trial t24 ran the recovery stage of c8a7eeb (its four sessions as
+``flow/recover.sh``, 4 threads, scratch folder) on r21's second ECO pass
+result standing in for the third, the first run of its slew checks on an
+ECO result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - t24
+   * - input, extracted
+     - setup -12.8 ps, hold +4.5 ps (SS) and -2.7 ps (FF); worst slew
+       285.3 ps, 0 pins over the slew limit
+   * - delay cells
+     - 1,140 removed (83.1 um2), 29 restored
+   * - downsizing
+     - 1,804 downsized (102.8 um2); 3 sizes restored for limits; 0 cells
+       upsized for slew
+   * - stage's view after its changes
+     - setup -12.8 ps, hold +4.5 ps (SS) and -2.7 ps (FF); worst slew
+       287.8 ps, 0 pins over a limit; 13,918.6 um2 of cells
+   * - routing and check
+     - 1,804 cells new or resized, 0 moved by the legalizer, 3,863 nets
+       rerouted; the detailed route's first iteration ended with 19,925
+       violations, and the route was still running (second iteration,
+       14,973) when this record was written, so the routed and extracted result
+       and the check's verdict are not known
+
 What failed or went unchecked
 -----------------------------
 
@@ -143,9 +213,14 @@ What failed or went unchecked
   figure of a clean checkout at 6929a9c or later stands in
   ``runs/signoff.csv``, and a clean checkout's record check is not expected
   to pass against r20's figures there.
-- Whether the slew fix of the recovery stage (353ec8d, 2625aca) keeps
-  every pin within the limit on an ECO result is not known; trial t23 ran
-  its repair session on r21's routed database before the ECO stage, and its
-  routed result was not finished.
+- The third ECO pass of c8a7eeb stopped on RSZ-0074; efeb601's fix has run
+  only through the setup repair of one repair session (t25), and the ECO
+  stage of efeb601 had not finished when this record was written.
+- The slew checks of the recovery stage kept every pin within the limit in
+  trial t24's stage view on an ECO result; t24's routed and extracted
+  result is given above as far as it ran, and the stage has not run on
+  the third pass's result of any run.
+- Trial t23's route was stopped at the end of the session that started it,
+  so its routed result is not known.
 - One placement of six differed (CI's, two mirrored flops); its cause was
   not found.

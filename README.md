@@ -36,12 +36,14 @@ every clean checkout (5bfb38d, 6929a9c), which is not r20's, and the recovery
 stage checks the slew at every pin of a resized cell's nets and takes no
 result with more pins over the slew limit than its input (353ec8d, 2625aca).
 Run r21 (`runs/r21_repeatable_synthesis.rst`), the first clean run of that
-flow, had reached the ECO stage when this was written
-(placement -13.9 ps, tree stage -73.2 ps, detailed route with 0
-violations). Until a run of the current flow reaches sign-off and records its
-figures, `make signoff` in a clean checkout is not expected to pass the record
-check against r20's figures, and no sign-off figure of the current flow
-exists.
+flow, reached the ECO stage (placement -13.9 ps, tree stage -73.2 ps,
+detailed route with 0 violations), and its ECO stage was running on the flow
+of efeb601 when this was written; on the flow before it, the first two ECO
+passes read -19.8 and -12.8 ps extracted, with no pin over the slew limit.
+Until a run of
+the current flow reaches sign-off and records its figures, `make signoff` in
+a clean checkout is not expected to pass the record check against r20's
+figures, and no sign-off figure of the current flow exists.
 
 **Best figures.** The best setup figure of a run whose every stage ran from
 committed files is r16's -25.9 ps (r20 -26.8 ps, r12 -39.8 ps on the
@@ -213,13 +215,15 @@ Open items at release 1.2, with r20's figures (the first two are rows of
   its far loads (`runs/r20_recovery.rst`); a clean checkout of 0dc0264 read
   323.9 ps on 13 pins. The current stage checks every pin of the cell's nets,
   upsizes the drivers of pins over the limit and drops a result with more of
-  them than its input; its repair session has run on r21's routed database
-  before the ECO stage (trial t23, whose route had not ended when this was
-  written), not yet on an ECO result;
+  them than its input. On r21's second ECO pass result (no pin over the
+  limit, worst 285.3 ps) its repair session kept every pin within the limit
+  (worst 287.8 ps in its view; trial t24, whose route had not ended when
+  this was written); it has not yet run on a third pass's result, and no
+  sign-off has read its output;
 - a clean checkout's `make signoff` is not expected to pass the record check,
   since `runs/signoff.csv` holds r20's figures and the current synthesis
   writes another netlist; run r21 of the current flow had not reached
-  sign-off when this was written;
+  sign-off when this was written (its ECO stage of efeb601 was running);
 - one placement in six of the current flow (CI's) mirrored two flops the
   other way from the rest; the cause was not found
   (`runs/r21_repeatable_synthesis.rst`);
@@ -234,7 +238,8 @@ Open items at release 1.2, with r20's figures (the first two are rows of
   five kills that a mid-traffic reset cuts in reset_both are not compared
   (`doc/verification.rst`);
 - the ECO stage's detailed route has stopped on DRT-1231 (a pin without an
-  access point) at one or two pins in runs r07 to r12 and routed on a later
-  attempt, which frees the nets on those cells; the cause was not looked into.
-  Every pass of r14 and r16 and the recovery stage of r20 routed on its first
-  attempt.
+  access point) at one or two pins in runs r07 to r12 and r21 (first pass,
+  `u_tri_in.spare_data[167]_reg/SE`, 28 minutes into each of two sessions)
+  and routed on a later attempt, which frees the nets on those cells; the
+  cause was not looked into. Every pass of r14 and r16 and the recovery
+  stage of r20 routed on its first attempt.
