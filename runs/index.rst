@@ -602,7 +602,7 @@ decap and taps, plus macros.
      -
      - +4.5 (SS), -2.7 (FF), stage's view
      -
-     - detailed route running when recorded (19,925 after its first iteration)
+     - detailed route running when recorded (19,925, 1,604 and 845 after its first three iterations)
      - 13,918.6 + 2,762 (stage's view)
      - :doc:`r21_repeatable_synthesis`
    * - t25

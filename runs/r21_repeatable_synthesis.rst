@@ -119,7 +119,10 @@ Stages
      - stopped in its repair session, 9 minutes in (see below)
    * - ECO stage again (flow of efeb601)
      - started from pass 1, since the change is in the stage's script;
-       running when this record was written
+       pass 1's repair session printed the same figures as before (-12.7 ps
+       in its view, 115 series buffers removed, 456 cells new or resized),
+       its detailed route stopped on DRT-1231 at the same pin, and its
+       second attempt was running when this record was written
 
 Recovery trial t23
 ------------------
@@ -201,9 +204,9 @@ ECO result.
        287.8 ps, 0 pins over a limit; 13,918.6 um2 of cells
    * - routing and check
      - 1,804 cells new or resized, 0 moved by the legalizer, 3,863 nets
-       rerouted; the detailed route's first iteration ended with 19,925
-       violations, and the route was still running (second iteration,
-       14,973) when this record was written, so the routed and extracted result
+       rerouted; the detailed route's iterations ended with 19,925, 1,604
+       and 845 violations, and the route was still running (fourth
+       iteration) when this record was written, so the routed and extracted result
        and the check's verdict are not known
 
 What failed or went unchecked
